@@ -1,0 +1,192 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan, and again later from the plan alone. Each row gives
+the failing case that was shown, its severity, the change to the plan (or the
+reason for none), and the test or run that covers it. Bench runs are named by
+their ``+test`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - The sequencer starts the next entry, and its marker, while the last
+       windows of the previous entry are still in the trees, FFT and
+       accumulator. Their crossings then follow the wrong marker, the pass end
+       overtakes the last crossings, and a threshold load in the drain changes
+       comparisons in flight.
+     - high
+     - Tags (entry, offset, first and last window) travel with every window.
+       The detector sends markers, the maximum and the pass end. The block is
+       busy until the pass end is queued, and an abort clears the valids in
+       flight.
+     - ``drain``, ``config_errors``
+   * - R2
+     - A packet is cut by reset. Its next payload flit is then read as a header
+       and may load a threshold in this and every downstream instance.
+     - high
+     - Only headers have bit 15 set. Payload found where a header is expected
+       is discarded up to the next header, with one framing error.
+     - ``reset_packet``
+   * - R3
+     - A reset register inside a clock-gated group keeps its value through a
+       synchronous reset while the gate is closed, so the next capture is
+       shifted.
+     - high
+     - Groups with reset registers have the internal reset in their gate
+       enable.
+     - ``reset_traffic``, with reset in mid-capture and a full pass after it;
+       RTL assertions on the reset values
+   * - R4
+     - A chain bit goes from one instance's east register straight into the
+       neighbour's west register. At the fast corner hold fails by about
+       0.2 ns unless the output delay has a negative minimum.
+     - high
+     - Minimum input delay 0 and minimum output delay -0.2 ns. The integration
+       notes allow 0.2 ns between the instances' clock arrivals.
+     - sign-off timing in ``func`` at the fast corner; flat fast-corner timing
+       of two abutted instances
+   * - R5
+     - The farthest sinks in channel C1 are about 2.9 mm of route from the
+       south clock pin, so a stock tree reaches about 2.7 ns of insertion with
+       derates.
+     - high
+     - A scripted spine of large buffers on upper layers, with the tree builder
+       below its taps.
+     - the project's insertion and skew measurement after the tree and after
+       routing
+   * - R6
+     - Five report kinds need three kind bits, and a crossing with its entry
+       needs more than 32 bits.
+     - medium
+     - Every word carries the instance and a kind. Crossings take their entry
+       from the preceding marker, and the maximum takes two words.
+     - ``layouts``: a maximum in entry 7, offset 1, phase 1,022
+   * - R7
+     - With threshold 0 and a busy report chain the queue fills with crossings,
+       and the maximum and pass end meet a full queue.
+     - medium
+     - The queue reserves room for every word that must not be lost and drops
+       crossings first. The pass end counts the dropped crossings.
+     - ``queue_full``
+   * - R8
+     - The throughput figure with one entry is 4,092 plus the whole latency,
+       over the limit, while eight entries meet it.
+     - medium
+     - ``offset_cycles`` is measured over a full eight-entry pass with
+       ``report_in`` idle, and the latency is printed separately.
+     - ``workload`` (figures ``offset_cycles`` and ``pipeline_latency``)
+   * - R9
+     - Tap, chip and segment order were open, so a time-reversed code or
+       mirrored bins could pass against a model copied from the RTL.
+     - medium
+     - Chip 0 is sent first, the newest sample enters tap 0, FFT input 0 is the
+       oldest segment, and the expected phase and bin are stated.
+     - ``order``: signal built by the generator at a known phase with +3 kHz,
+       expecting that phase and bin 2
+   * - R10
+     - The wipe-off table could not hold 16, and the rotation sign and the sign
+       of zero were open.
+     - medium
+     - C and S are round(15 cos) and round(15 sin), the rotation is by
+       exp(-j phase), and zero counts as positive.
+     - ``wipeoff``: zero samples at phase 0 and a quarter turn, entries at
+       +10 kHz and -10 kHz
+   * - R11
+     - About 490 memory input pins need hold delay at the slow corner, a third
+       of the hold-buffer budget, and more if the macro clocks arrive late.
+     - medium
+     - The SRAM clock pins arrive about 0.3 ns ahead of the register mean, and
+       the hold budget keeps room for the memory inputs.
+     - the project's hold-buffer script after hold repair at both corners
+   * - R12
+     - A start after reset with nothing loaded runs on unreset registers, and a
+       wrong-length load cannot be discarded without staging registers.
+     - medium
+     - Loaded flags and entry enables reset. Loads write through, a bad load
+       clears its flag, and a start is refused until every item is loaded.
+     - four-state simulation after reset; ``config_errors``
+   * - R13
+     - During scan shift the memories see random enables and are read and
+       written every cycle.
+     - low
+     - The memory wrappers hold the enables off while ``scan_en`` is high.
+     - scan shift simulation through every chain, with the memory enables
+       observed
+   * - R14
+     - Channel C1 at 120 um leaves only 40 um of rows inside the halos, and the
+       cell area estimate is low.
+     - low
+     - C1 is about 200 um and the die is sized from the first synthesis.
+     - placement density map of C1; floorplan utilization figure
+   * - R15
+     - The internal reset lags ``rst_n`` by two cycles, so the chain outputs
+       are not invalid in every cycle of reset.
+     - low
+     - The specification names the closed cycles from ``rst_n``.
+     - ``reset_traffic``, every port in every cycle around both edges
+   * - R16
+     - With one code register, each code would need its own capture.
+     - low
+     - A start may reuse the stored snapshot.
+     - ``order``: two codes searched on one capture
+
+Second review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - S1
+     - A start with every item loaded but no entry enabled never ends, and an
+       entry whose reload was cut short is still searched at a half-written NCO
+       word.
+     - high
+     - Only entries that are both loaded and enabled are searched, and a start
+       with none is refused (not ready).
+     - ``config_errors``
+   * - S2
+     - A start with reuse after an aborted capture, or after reset, searches a
+       partial or random snapshot.
+     - high
+     - A snapshot-valid flag, cleared by reset and by a new capture, set when
+       both lanes' last words are written. Reuse without it is refused.
+     - ``config_errors``
+   * - S3
+     - Refused packets during a long busy stretch of the report chain create
+       more error reports than any queue can hold, so either errors or the
+       pass end are lost.
+     - high
+     - Errors merge into one pending error word with cause bits and a count,
+       beside the queue, and a start needs room for its pass's reserve.
+     - ``queue_full`` (error storm)
+   * - S4
+     - An abort that meets the natural end of a pass could give a second
+       pass-end report, and an abort between the two maximum words is open.
+     - medium
+     - Each accepted start gives exactly one pass end. An abort is ignored when
+       idle or once the last window has reached the detector.
+     - ``config_errors``
+   * - S5
+     - A serial clock spine reaches the main band about 1 ns before channel C1,
+       so skew is about 1 ns against the 0.6 ns limit.
+     - high
+     - Open: the clock tree is built in the first full pass. The spine's taps
+       are to be balanced by added delay, with the SRAM taps 0.3 ns early.
+     - not built yet; the insertion and skew measurement will cover it

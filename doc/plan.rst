@@ -1,0 +1,412 @@
+Gilia-ACQ specification
+=======================
+
+Gilia-ACQ is the code-phase and Doppler acquisition engine of a TT&C ground-station
+baseband receiver. It captures four code periods of complex baseband, then, for
+each entry of a pass list, removes a coarse Doppler offset, correlates the
+samples against one 1,023-chip code at every code phase with a segmented matched
+filter, resolves the residual Doppler with a 16-point FFT across the eight
+segments and accumulates three code periods noncoherently. Threshold crossings
+and the pass maximum leave on the report chain. The method is the partial
+matched filter with FFT of "Fast Recapture and Positioning Algorithm Based on
+PMF-FFT Structure" (section 31.1); its receiver-level recapture method is out of
+scope.
+
+The block is one clock domain at 100 MHz in IHP SG13G2, implemented flat, and
+the receiver chip places four instances in a row on one sample stream. This
+document is the specification: every bit and cycle that you can see at the ports
+is defined here, and the reference model (``model/gilia_model.py``) follows it.
+The port-level contract, with the outcome of every collision, is in
+:doc:`interface`.
+
+Signal and units
+----------------
+
+The signals are 1,023-chip codes at 3.069 Mcps. The DDC delivers 4-bit
+two's-complement I and Q at two samples per chip (6.138 Msps), so one code
+period is 2,046 samples and one chip-rate lane (every second sample) holds 1,023
+samples per code period.
+
+============================  ===========================  ===========================================
+Unit                          Modules                      Function
+============================  ===========================  ===========================================
+Chains                        ``chain_stage`` x3           Two-cycle pass-through of samples, packets
+                                                           and reports; report insertion
+Packet decoder                ``packet_decoder``           Framing, addressing, loads, commands, errors
+Pass sequencer                ``pass_sequencer``           Capture, replay order, window tags, abort
+Snapshot buffer               ``snapshot_buffer``,         Capture of 8,184 samples, replay by lane
+                              ``sram_sp_512x64`` x2
+Carrier wipe-off              ``carrier_wipeoff``          32-bit NCO, 32-entry table, sign reduction
+Matched-filter array          ``matched_filter``,          1,024-position delay line, 1,023-chip code,
+                              ``mf_segment`` x8,           eight 128-tap segments, one phase per clock
+                              ``adder_tree`` x16
+Doppler FFT                   ``doppler_fft``              16 bins across the segments and magnitude
+Noncoherent accumulator       ``noncoherent_accumulator``, Three code periods per phase and bin
+                              ``sram_dp_1024x32`` x6
+Detector                      ``detector``                 Crossings, pass maximum, markers, pass end
+Report queue                  ``report_queue``             16-word queue with reserve, error merging
+Wrappers                      ``clock_gate``,              Kit cells and macros appear only here
+                              ``sram_sp_512x64``,
+                              ``sram_dp_1024x32``
+============================  ===========================  ===========================================
+
+Normal operation
+----------------
+
+A host configures an instance with packets on the configuration chain: the
+code, the threshold and up to eight pass-list entries, each with a 32-bit NCO
+word and an enable. A start packet then makes the instance capture the next
+8,184 valid samples from the sample chain and search them. The pass runs over
+every entry that is both loaded and enabled, in ascending entry order. Each
+entry is searched at two half-chip offsets: offset 0 replays the even samples
+and offset 1 the odd samples. For each offset the instance evaluates all 1,023
+code phases, each three times, one phase per clock, and reports every phase
+whose largest final sum exceeds the threshold. At the end of the pass it reports
+the pass maximum and a pass-end word. A start with reuse searches the stored
+snapshot again, for example with another code, without a new capture.
+
+A pass of E searched entries takes 2E x 4,092 search cycles plus the pipeline
+latency L. With eight entries, the figure ``offset_cycles`` (search cycles
+divided by 16) is 4,092 + L/16.
+
+Chains
+------
+
+Each chain enters at the west edge and leaves at the east edge through exactly
+two registers: a west register at the input pins and an east register at the
+output pins. Every bit of a chain therefore crosses in two cycles.
+
+* Samples: ``sample_out_data`` and ``sample_out_valid`` repeat the inputs two
+  cycles later. ``sample_in_data[7:4]`` is I and ``[3:0]`` is Q.
+* Packets: every flit is forwarded unchanged, including flits addressed to this
+  instance.
+* Reports: a report in the west register is always forwarded. When the west
+  register holds no report, the east register takes the instance's own next
+  report, if there is one. Upstream reports are never delayed, dropped or
+  reordered, and the instance's own reports keep their order.
+
+Clocking and reset
+------------------
+
+``clk`` is the only clock (10 ns in mode ``func``, 40 ns during scan shift in
+mode ``shift``). ``rst_n`` is synchronous and active low. It is registered at
+its pin and then redistributed through one more stage of replicated registers,
+so the internal reset follows ``rst_n`` two cycles late, at both edges.
+
+The internal reset clears valids, state machines, counters, loaded flags, entry
+enables, the snapshot-valid flag, queue pointers and the pending error. It does
+not clear the datapath registers, the code register, the NCO words or the
+threshold. Every clock-gated group that holds a register with a reset has the
+internal reset in its gate enable, so that the reset acts while the group is
+otherwise idle.
+
+Number the rising edges of ``clk`` and let ``rst_n`` be sampled low at the
+consecutive edges E0 to E1. Then:
+
+* An input transfer on any chain at edges E0+1 to E1+2 is not accepted: it is
+  neither forwarded nor acted upon. A transfer at E0 or earlier is handled
+  normally, and so is one at E1+3 or later.
+* Every chain output is invalid in the cycles after edges E0+2 to E1+3. The
+  output in the cycle after E0+1 still carries the transfer accepted at E0.
+* A packet that was open at E0+1 is lost. The decoder leaves reset outside any
+  packet: it discards payload flits up to the next header and sends one framing
+  error for them.
+* Reports that were queued, and a pending error, are lost. A pass in progress
+  ends without a pass-end report.
+* After reset, no item is loaded and no snapshot is valid, so the host must
+  load the code, the threshold and the entries, and capture, before a search.
+
+Packets
+-------
+
+A packet is a header flit followed by its payload flits on
+``config_in_flit[15:0]``, with ``config_in_valid`` high on every flit and
+``config_in_last`` high on the last flit. Bit 15 is set in a header and clear in
+every payload flit, so a decoder can always find the next header. Flits of one
+packet need not be in consecutive cycles.
+
+Header:
+
+=========  ==========================================================
+Bits       Field
+=========  ==========================================================
+15         1 (header)
+14:13      target instance
+12         broadcast: every instance takes the packet
+11:8       command
+7:0        argument
+=========  ==========================================================
+
+A packet is addressed to this instance when the broadcast bit is set or the
+target equals ``instance_id``. Any other packet is skipped silently.
+
+=======  ===============  =======  ===========================================
+Command  Name             Payload  Argument and payload
+=======  ===============  =======  ===========================================
+1        LOAD_CODE        69       Flit f, bit i (0..14) is chip 15f+i; bits
+                                   3..14 of flit 68 are ignored
+2        LOAD_ENTRY       3        Argument [2:0] is the entry. Flit 0 [14:0]
+                                   is NCO word [14:0], flit 1 [14:0] is word
+                                   [29:15], flit 2 [1:0] is word [31:30] and
+                                   flit 2 [2] the enable
+3        LOAD_THRESHOLD   1        Flit 0 [11:0] is the threshold
+4        START            0        Argument [0] set: reuse the stored snapshot
+5        ABORT            0        None
+=======  ===============  =======  ===========================================
+
+Chip 0 is the first chip of the code in time. Unused payload and argument bits
+should be zero and are ignored.
+
+Framing and length
+^^^^^^^^^^^^^^^^^^
+
+The decoder checks the length of every addressed packet against the table. Let
+P be the payload length of the command.
+
+* A flit with ``last`` set before payload flit P-1 (for P = 0, no such case) ends
+  the packet short: length error.
+* Payload flit P-1 (the header, for P = 0) without ``last`` set: length error,
+  and the following payload flits are discarded up to the next header.
+* A header while a packet is open ends that packet short: length error, and the
+  new header is decoded normally.
+* A payload flit outside any packet (after reset, or after a complete packet):
+  framing error, and the payload flits up to the next header are discarded
+  without further errors.
+* An unknown command: command error, and the packet is skipped.
+
+Loads
+^^^^^
+
+A load is accepted at its header unless the instance is busy (see `Pass
+control`_). An accepted load clears that item's loaded flag at the header and
+writes each payload flit through to its registers as it arrives. The loaded flag
+is set when the packet completes with the right length. A load that is cut short,
+too long or cut by reset leaves the flag clear, and the registers hold whatever
+was written. A refused load writes nothing, gives one busy error and skips its
+payload.
+
+An entry is searched when it is both loaded and enabled. The threshold is 12
+bits, and a bin crosses when its final sum is strictly greater.
+
+Pass control
+------------
+
+The sequencer is idle, capturing or searching. It is busy from the start that
+it accepts until the cycle in which the pass-end report enters the report queue.
+That includes the drain, in which the last windows of the pass are still in the
+pipeline after the replay has ended.
+
+A START is checked when its flit is decoded. It is refused with one error
+report, whose cause bits name every failed condition, when:
+
+* the instance is busy (busy);
+* the code or the threshold is not loaded, or no entry is both loaded and
+  enabled (not ready);
+* reuse is requested and no complete snapshot is stored (no snapshot);
+* the report queue has fewer free words than the pass's reserve, which is three
+  plus the number of entries to be searched (queue).
+
+An accepted start without reuse clears the snapshot-valid flag and begins a
+capture; the flag is set when the capture completes. An accepted start with
+reuse begins the search at once. Each accepted start gives exactly one pass-end
+report.
+
+An ABORT is accepted while the instance is busy and the last window of the pass
+has not reached the detector. It stops the capture or the replay, clears every
+valid in the pipeline, and makes the detector send the end of the pass: both
+pass-maximum words, over the windows judged before the abort, and a pass-end
+word with the aborted bit set. An abort during a capture leaves no valid
+snapshot. An ABORT at any other time, including while the end of the pass is
+being sent, is ignored without a report.
+
+Snapshot
+--------
+
+The capture takes the next 8,184 valid samples, s_0 to s_8183, from the west
+register of the sample chain, beginning with the first valid sample at
+``sample_in`` two or more cycles after the edge that takes the start's flit at
+``config_in``. Gaps in ``sample_in_valid`` simply wait.
+
+Even samples form lane 0 and odd samples lane 1: lane sample m of lane 0 is
+s_2m and of lane 1 is s_2m+1, for m = 0 to 4,091. Each lane is written into its
+own ``sram_sp_512x64``: lane sample m goes to word m div 8, bits
+[8(m mod 8)+7 : 8(m mod 8)], in the same I/Q layout as the pins. Word 511 holds
+lane samples 4,088 to 4,091 in bits [31:0], and its bits [63:32] are never
+replayed. The snapshot is valid once both lanes' last words are written.
+
+Search order and windows
+------------------------
+
+The search visits the searched entries in ascending order, and for each entry
+offset 0 (lane 0) and then offset 1 (lane 1). Each offset replays its lane's
+4,092 samples, one per clock, with no gap between offsets or entries.
+
+Replayed sample n (0 to 4,091) of an offset passes through the wipe-off and is
+shifted into tap 0 of the delay line. From n = 1,022 onwards the delay line
+holds a complete window: tap t holds sample n - t, and the oldest sample
+n0 = n - 1,022 sits at tap 1,022. Of the 3,070 complete windows
+(n0 = 0 to 3,069), the 3,069 with n0 = 0 to 3,068 count. Window n0 belongs to
+round n0 div 1,023 and code phase n0 mod 1,023, so every phase is evaluated
+exactly once in each of rounds 0, 1 and 2. The window n0 = 3,069 is not
+evaluated.
+
+Code phase follows the usual delay convention. A signal at code phase p carries
+chip c((m - p) mod 1,023) in lane sample m, so chip 0 arrives at lane sample p.
+Because chip k of the code register sits at tap 1,022 - k, the window with
+oldest sample n0 peaks for p = n0 mod 1,023, which is the phase it reports.
+
+Carrier wipe-off
+----------------
+
+A 32-bit phase accumulator is cleared at the start of each offset and stepped
+by the entry's NCO word W once per replayed sample, so sample n uses phase
+phi = n W mod 2^32. Its top five bits i = phi[31:27] address the table
+
+* C[i] = round(15 cos(2 pi i / 32)),
+* S[i] = round(15 sin(2 pi i / 32)),
+
+rounded to nearest (no ties occur). The sample is rotated by exp(-j phi):
+I' = I C + Q S and Q' = Q C - I S, exactly, as 9-bit signed values. The
+rotated products are truncated by an arithmetic shift right of four bits and
+only their signs are kept. Truncation toward minus infinity keeps the sign of
+the exact sum, so a sign bit is 1 when I' (or Q') is negative and 0 when it is
+zero or positive. A zero result counts as positive.
+
+A positive NCO word removes a positive Doppler offset: a signal at
++f_d is brought to f_d - W f_lane / 2^32, where f_lane = 3.069 MHz is the lane
+rate. Negative offsets use the two's complement word.
+
+Matched filter
+--------------
+
+The delay line holds 1,024 I signs and 1,024 Q signs, newest at tap 0. The code
+register holds 1,023 chips, chip k at tap 1,022 - k, and tap 1,023 has no chip
+and adds nothing. A chip bit of 0 means +1 and 1 means -1. A tap contributes +1
+when the sample's sign bit equals the chip bit and -1 otherwise.
+
+Segment s holds taps 128s to 128s+127 (segment 7 has 127 active taps). Its I
+tree and its Q tree each give a 9-bit signed partial sum in -128..128. All 16
+trees together sum 1,024 columns per clock (``COLUMNS`` = 1,024), so one phase
+with all 16 bins is evaluated per clock. The value 512, which would take two
+clocks per phase, is not built.
+
+Doppler FFT and magnitude
+-------------------------
+
+FFT input n (0 to 7) runs from the oldest segment to the newest:
+x[n] = I_sum(7 - n) + j Q_sum(7 - n). The twiddles are
+T[m] = round(256 cos(2 pi m/16)) + j round(-256 sin(2 pi m/16)), 10-bit signed
+per component, so 1.0 is 256 and the other magnitudes are 237, 181 and 98. For
+k = 0 to 15, separately for the real and imaginary parts,
+
+  X[k] = floor( sum over n of x[n] T[(n k) mod 16] / 256 ).
+
+Products and sums are exact, and the floor is the only rounding. Each component
+lies in -1,289..1,288 and is held in 12 bits.
+
+The magnitude of a bin is (max(\|re\|, \|im\|) + (min(\|re\|, \|im\|) >> 1)) >> 2,
+at most 483.
+
+A signal at phase p with residual Doppler +f peaks at phase p and bin
+round(f / 1.4985 kHz) mod 16, where 1.4985 kHz = 3.069 MHz / (16 x 128). A
+residual of +3 kHz lands in bin 2.
+
+Noncoherent accumulation
+------------------------
+
+Each phase has 16 sums of 12 bits, one 192-bit word at address p across the six
+``sram_dp_1024x32`` macros: bin b sits in bits [12b+11:12b] and macro i holds
+bits [32i+31:32i]. Round 0 writes the magnitudes without reading. Round 1 reads,
+adds with saturation at 4,095 and writes back. Round 2 reads, adds with
+saturation and passes the 16 final sums to the detector without writing.
+
+A final sum is at most 3 x 483 = 1,449, so the saturation can never be reached.
+It is built as specified, and its coverage exclusion cites this bound.
+
+A phase address recurs only every 1,023 windows, so the two ports never read and
+write one address in the same cycle. The testbench asserts this.
+
+Detector
+--------
+
+Every window carries its tags (entry, offset, round, phase, first window of the
+entry, last window of the pass) through the pipeline. At the detector:
+
+* The first window of an entry (offset 0, n0 = 0) queues that entry's marker.
+* A round-2 window is judged. Its crossing bin is the bin with the largest final
+  sum among those above the threshold, the lowest such bin on a tie. If there is
+  one, a crossing report is offered to the queue. So there is at most one
+  crossing per phase, offset and entry.
+* The pass maximum is the largest final sum over every round-2 window of the
+  pass. A later window replaces it only when its sum is strictly greater, and
+  within a window the lowest bin wins a tie, so the earliest maximum is kept.
+* When the last window of the pass has been judged, the detector queues the two
+  pass-maximum words and the pass-end word on the following three cycles.
+
+Reports
+-------
+
+Every report word carries ``instance_id`` in bits [31:30] and a kind in bits
+[29:27].
+
+====  ============  ==================================================================
+Kind  Name          Bits [26:0]
+====  ============  ==================================================================
+0     CROSSING      [26] offset, [25:16] phase, [15:12] bin, [11:0] final sum
+1     MARKER        [26:24] entry, [23:0] zero
+2     MAX_POSITION  [26] offset, [25:16] phase, [15:12] bin, [11:0] final sum
+3     MAX_ENTRY     [26:24] entry, [23] none (no window was judged), [22:0] zero
+4     PASS_END      [26] aborted, [25:14] zero, [13:0] crossings dropped in this pass
+5     ERROR         [26:20] causes, [19:8] zero, [7:0] errors merged (saturates at 255)
+====  ============  ==================================================================
+
+A crossing takes its entry from the marker before it. When no window was judged,
+MAX_POSITION is zero and MAX_ENTRY has the none bit set and entry zero.
+
+Error causes, bit [20 + c]:
+
+===  =========  =====================================================
+c    Cause      Meaning
+===  =========  =====================================================
+0    framing    payload flit outside any packet
+1    length     packet shorter or longer than its command
+2    busy       load or start while busy
+3    not ready  start without code, threshold or an enabled entry
+4    snapshot   reuse without a complete snapshot
+5    queue      start without room for the pass's reserve
+6    command    unknown command
+===  =========  =====================================================
+
+Report queue
+------------
+
+The queue holds 16 words. A pending-error register stands beside it. Errors
+never enter the queue: each new error ORs its cause into the pending error and
+adds one to its count, so an error storm cannot take the room that the pass
+needs. When the pending error is sent, it is cleared, and an error in that same
+cycle starts a new pending error.
+
+In a cycle where the report chain's west register holds no report, the east
+register takes the pending error if there is one, else the head of the queue.
+
+Markers, the pass-maximum words and the pass-end word are never lost. The
+reserve is the number of those words that the current pass has still to queue:
+one marker for each searched entry not yet marked, plus three. A crossing is
+dropped when the free words in the queue, counted before that cycle's removal,
+are not more than the reserve. A start is accepted only when the free words
+cover the new pass's reserve, so the reserve can always be met. The pass-end
+word counts the crossings dropped in its pass.
+
+Latencies
+---------
+
+The values below are those of the RTL and the reference model, measured by the
+testbench's workload run.
+
+==========================================================  ===========
+Item                                                        Cycles
+==========================================================  ===========
+Chain, pin to pin                                           2
+Flit at ``config_in`` to its effect (flags, state, errors)  2
+Start flit to the first sample that can be captured         2
+==========================================================  ===========

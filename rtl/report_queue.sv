@@ -1,0 +1,168 @@
+// Report queue and pending error
+
+module report_queue (
+  input  logic        clk,
+  input  logic        reset,
+  input  logic        scan_en,
+  input  logic [1:0]  instance_id,
+  input  logic        pass_start,
+  input  logic [3:0]  pass_entry_count,
+  input  logic        word_valid,
+  input  logic [29:0] word,
+  input  logic        word_is_crossing,
+  input  logic        pass_end_written,
+  input  logic        error_valid,
+  input  logic [6:0]  error_cause,
+  input  logic        start_error_valid,
+  input  logic [6:0]  start_error_cause,
+  output logic [4:0]  queue_free,
+  output logic        insert_valid,
+  output logic [31:0] insert_data,
+  input  logic        insert_taken
+);
+
+  localparam logic [2:0] KIND_ERROR = 3'd5;
+
+  logic [4:0]  free_count;
+  logic [3:0]  write_pointer;
+  logic [3:0]  read_pointer;
+  logic [3:0]  reserve;
+  logic [13:0] dropped_count;
+
+  logic        crossing_blocked;
+  logic        queue_write;
+  logic        crossing_dropped;
+  logic        queue_read;
+  logic [29:0] write_word;
+
+  logic [15:0][29:0] queue_word;
+  logic [29:0]       head_word;
+
+  logic       pending_valid;
+  logic       pending_clock;
+  logic [6:0] pending_cause;
+  logic [7:0] pending_count;
+  logic       pending_taken;
+  logic       pending_kept;
+  logic       error_event;
+  logic [1:0] error_events;
+  logic [6:0] base_cause;
+  logic [8:0] base_count;
+  logic [8:0] error_total;
+
+  // Drop a crossing when only the reserve is left
+  assign crossing_blocked = free_count <= {1'b0, reserve};
+  assign crossing_dropped = word_valid & word_is_crossing & crossing_blocked;
+  assign queue_write = word_valid & ~crossing_dropped;
+
+  // Take the pending error ahead of the queue head
+  assign pending_taken = insert_taken & pending_valid;
+  assign queue_read = insert_taken & ~pending_valid;
+
+  // Move the pointers and count free words
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      write_pointer <= 4'd0;
+      read_pointer <= 4'd0;
+      free_count <= 5'd16;
+    end else begin
+      if (queue_write) begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+      if (queue_read) begin
+        read_pointer <= read_pointer + 4'd1;
+      end
+      free_count <= free_count + 5'(queue_read) - 5'(queue_write);
+    end
+  end
+
+  assign queue_free = free_count;
+
+  // Count the reserve and dropped crossings
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserve <= 4'd0;
+      dropped_count <= 14'd0;
+    end else if (pass_start) begin
+      reserve <= pass_entry_count + 4'd3;
+      dropped_count <= 14'd0;
+    end else begin
+      if (queue_write & ~word_is_crossing) begin
+        reserve <= reserve - 4'd1;
+      end
+      if (crossing_dropped & (dropped_count != 14'h3fff)) begin
+        dropped_count <= dropped_count + 14'd1;
+      end
+    end
+  end
+
+  // Put the dropped count into PASS_END
+  assign write_word = pass_end_written ? {word[29:14], dropped_count} : word;
+
+  // Store queue words, one gated group per entry
+  for (genvar slot = 0; slot < 16; slot++) begin : g_slot
+    logic        slot_clock;
+    logic [29:0] slot_word;
+
+    clock_gate u_slot_gate (
+      .clk         (clk),
+      .enable      (queue_write & (write_pointer == 4'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clock)
+    );
+
+    always_ff @(posedge slot_clock) begin
+      slot_word <= write_word;
+    end
+
+    assign queue_word[slot] = slot_word;
+  end
+
+  // Read the head entry
+  assign head_word = queue_word[read_pointer];
+
+  // Merge errors into the pending error
+  assign error_events = 2'(error_valid) + 2'(start_error_valid);
+  assign error_event = error_valid | start_error_valid;
+  assign pending_kept = pending_valid & ~pending_taken;
+  assign base_cause = pending_kept ? pending_cause : 7'd0;
+  assign base_count = pending_kept ? {1'b0, pending_count} : 9'd0;
+  assign error_total = base_count + 9'(error_events);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= pending_kept | error_event;
+    end
+  end
+
+  clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (error_event),
+    .test_enable (scan_en),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    pending_cause <= base_cause | (error_valid ? error_cause : 7'd0) | (start_error_valid ? start_error_cause : 7'd0);
+    if (error_total[8]) begin
+      pending_count <= 8'hff;
+    end else begin
+      pending_count <= error_total[7:0];
+    end
+  end
+
+  // Offer the next report to the chain
+  // Bit 4 of the free count is set only when all 16 words are free.
+  assign insert_valid = pending_valid | ~free_count[4];
+
+  always_comb begin
+    if (pending_valid) begin
+      insert_data = {instance_id, KIND_ERROR, pending_cause, 12'd0, pending_count};
+    end else begin
+      insert_data = {instance_id, head_word};
+    end
+  end
+
+endmodule

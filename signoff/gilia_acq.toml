@@ -1,0 +1,30 @@
+# Gilia-ACQ block, flat, one level
+include = "signoff/gilia_acq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/gilia_acq/1_synth.v"
+odb = "build/gilia_acq/final.odb"
+gds = "build/gilia_acq/final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/gilia_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/gilia_acq_shift.sdc"]
+
+# Scan chains are stitched by the flow after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the RTL declares the scan ports, and the flow swaps in scan flops and stitches eight chains after global placement"
