@@ -280,8 +280,8 @@ Matched filter
 --------------
 
 The delay line holds 1,024 I signs and 1,024 Q signs, newest at tap 0. The code
-register holds 1,023 chips, chip k at tap 1,022 - k, and tap 1,023 has no chip
-and adds nothing. A chip bit of 0 means +1 and 1 means -1. A tap contributes +1
+register holds 1,023 chips, chip k at tap 1,022 - k. Tap 1,023 has no chip and
+adds nothing, so its two sign registers, which nothing would read, are not built. A chip bit of 0 means +1 and 1 means -1. A tap contributes +1
 when the sample's sign bit equals the chip bit and -1 otherwise.
 
 Segment s holds taps 128s to 128s+127 (segment 7 has 127 active taps). Its I
@@ -400,13 +400,31 @@ word counts the crossings dropped in its pass.
 Latencies
 ---------
 
-The values below are those of the RTL and the reference model, measured by the
-testbench's workload run.
+The block has no stall anywhere, so every latency is fixed. The table counts
+rising edges from the edge at which an input is taken at the pins. These are
+the values of the RTL and of the reference model, and the testbench checks all
+of them through the reports' order and the queue's drops.
 
-==========================================================  ===========
-Item                                                        Cycles
-==========================================================  ===========
-Chain, pin to pin                                           2
-Flit at ``config_in`` to its effect (flags, state, errors)  2
-Start flit to the first sample that can be captured         2
-==========================================================  ===========
+===================================================================  ==============
+From the edge at which the pins take                                 Edges
+===================================================================  ==============
+a chain input, to the edge that drives it at the east pins           2
+a flit, to its effect (flags, registers, state, errors)              2
+a flit that raises an error, to the earliest insertion of the error  3
+a START, to the first sample that can be captured                    2
+a START with reuse, to the judging of the window completed by        23 + 4,092k + n
+replayed sample n of search slot k
+the last captured sample, to the judging of that same window         23 + 4,092k + n
+an accepted ABORT, to MAX_POSITION, MAX_ENTRY, PASS_END entering     3, 4, 5
+the queue
+===================================================================  ==============
+
+Search slot k counts the offsets of the pass in order (slot 2e is offset 0 of
+the e-th searched entry, slot 2e+1 its offset 1). A marker or a crossing enters
+the queue at the edge at which its window is judged, and the end of a pass
+enters on the three edges after the last window is judged. A word that enters
+the queue at edge q can leave at edge q+1 at the earliest.
+
+The pipeline latency L, from the cycle after the last captured sample to the
+pass-end word at ``report_out``, less 16 x 4,092, is 26 cycles, so
+``offset_cycles`` is 4,093.6 for eight entries (workload run of the testbench).

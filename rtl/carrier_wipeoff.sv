@@ -186,4 +186,9 @@ module carrier_wipeoff (
     window_tag <= table_tag;
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (phase_valid == 1'b0 && phase_window_valid == 1'b0 && table_valid == 1'b0
+     && table_window_valid == 1'b0 && sample_valid == 1'b0 && window_valid == 1'b0));
+
 endmodule

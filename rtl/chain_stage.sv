@@ -67,4 +67,8 @@ module chain_stage #(
     end
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (west_valid == 1'b0 && out_valid == 1'b0));
+
 endmodule

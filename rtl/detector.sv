@@ -215,4 +215,8 @@ module detector (
     endcase
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (held_judge == 1'b0 && held_marker == 1'b0 && judged_any == 1'b0 && end_step == 2'd0));
+
 endmodule

@@ -374,4 +374,9 @@ module doppler_fft (
     bin_tag <= sum_tag;
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (input_valid == 1'b0 && fold_valid == 1'b0 && product_valid == 1'b0 && sum_valid == 1'b0
+     && bin_valid == 1'b0));
+
 endmodule

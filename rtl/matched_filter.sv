@@ -147,4 +147,8 @@ module matched_filter #(
     partial_tag <= tag_count;
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (window_in_valid == 1'b0 && line_valid == 1'b0 && count_valid == 1'b0 && partial_valid == 1'b0));
+
 endmodule

@@ -144,4 +144,9 @@ module mf_segment #(
     .sum          (sum_q)
   );
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (shift_q == 1'b0 && window_q == 1'b0 && line_valid_q == 1'b0 && count_valid_q == 1'b0
+     && code_write_q == 1'b0));
+
 endmodule

@@ -215,4 +215,9 @@ module noncoherent_accumulator (
 
   assign final_sum = final_word;
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (address_valid == 1'b0 && read_valid == 1'b0 && add_valid == 1'b0 && final_valid == 1'b0
+     && read_enable_q == 1'b0 && capture_q == 1'b0 && read_done_q == 1'b0 && write_enable_q == 1'b0));
+
 endmodule

@@ -348,4 +348,12 @@ module packet_decoder (
     threshold <= decoded_payload[11:0];
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (frame_state == FRAME_IDLE && decoded_load_header == 1'b0 && decoded_write == 1'b0
+     && decoded_complete == 1'b0 && decoded_start == 1'b0 && decoded_abort == 1'b0
+     && decoded_framing_error == 1'b0 && decoded_length_error == 1'b0 && decoded_command_error == 1'b0
+     && load_accepted == 1'b0 && code_loaded == 1'b0 && threshold_loaded == 1'b0
+     && entry_loaded == '0 && entry_enable == '0));
+
 endmodule

@@ -227,4 +227,8 @@ module pass_sequencer (
     replay_tag.phase = window_phase;
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (state == IDLE && snapshot_valid == 1'b0 && replay_valid == 1'b0 && replay_window_valid == 1'b0));
+
 endmodule

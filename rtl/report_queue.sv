@@ -165,4 +165,9 @@ module report_queue (
     end
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (write_pointer == 4'd0 && read_pointer == 4'd0 && free_count == 5'd16 && reserve == 4'd0
+     && dropped_count == 14'd0 && pending_valid == 1'b0));
+
 endmodule

@@ -250,4 +250,10 @@ module snapshot_buffer (
     lane_tag <= stage2_tag;
   end
 
+  // Check the reset values
+  reset_values: assert property (@(posedge clk) $past(reset) ->
+    (capture_count == '0 && write_strobe == 1'b0 && capture_done == 1'b0
+     && stage1_valid == 1'b0 && stage1_window_valid == 1'b0 && stage2_valid == 1'b0
+     && stage2_window_valid == 1'b0 && lane_valid == 1'b0 && lane_window_valid == 1'b0));
+
 endmodule
