@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Landing checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+# Run one step and count its result
+step() {
+  local name=$1
+  shift
+  echo "ci: ---- $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "ci: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "ci: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Run sign-off and accept only a verdict without failures
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/gilia_acq.toml "$@" 2>&1 | tee "$log"
+  local status=${PIPESTATUS[0]}
+  if [ "$status" -ne 0 ]; then
+    return 1
+  fi
+  grep -Eq '^SIGNOFF (PARTIAL|OPEN|PASS)' "$log"
+}
+
+mkdir -p build/ci
+
+# Check the lock, the design, the bench, coverage and mutants
+step "signoff function" signoff_step build/ci/function.log \
+  --only lock,design,bench,coverage,mutants -j 8 --out build/signoff_ci
+
+# Check the four-state reset behaviour
+step "xprop" bash scripts/xprop_check.sh
+
+# Run the flow through global placement
+step "flow through global placement" make ci-place
+
+# Check constraints and taps on the placed database
+step "signoff early" signoff_step build/ci/early.log \
+  --early build/gilia_acq/4_1_global_place.odb --out build/signoff_early
+
+# Hold the placed design to the floorplan and scan targets
+step "floorplan targets" openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl build/gilia_acq/4_1_global_place.odb
+
+echo "ci: failed steps: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
