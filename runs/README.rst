@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Figures are at the slow corner
+(1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty unless a row says
+otherwise. Before the clock tree, clocks are ideal. Records explain each row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - bench-1
+     - RTL bench, 8 runs
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`bench-1`
+   * - synth-1
+     - synthesis, ``COLUMNS`` = 1024
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 730,246
+     - :doc:`synth-1`
+   * - place-1
+     - detailed placement
+     - +0.441
+     - 0.000
+     - not run
+     - not run
+     - not run
+     - 943,094
+     - :doc:`place-1`
