@@ -90,8 +90,6 @@ Other meetings:
   Otherwise it is ignored. Either way there is exactly one pass end.
 * An error and an insertion of the pending error in the same cycle: the pending
   word leaves unchanged and the new error starts a new pending word.
-* Two errors in one cycle (a decoder error and a start refusal cannot occur
-  together, because they come from different flits) would add two to the count.
 * A report from upstream and an own report: the upstream word always wins, and
   the own word waits.
 * The pending error and the queue head: the pending error goes first.

@@ -428,3 +428,112 @@ the queue at edge q can leave at edge q+1 at the earliest.
 The pipeline latency L, from the cycle after the last captured sample to the
 pass-end word at ``report_out``, less 16 x 4,092, is 26 cycles, so
 ``offset_cycles`` is 4,093.6 for eight entries (workload run of the testbench).
+
+Floorplan
+---------
+
+Utilization is defined as (synthesized standard-cell area + macro area) / core
+area and starts at 56%. Synthesis gives 730,254 um2 of cells (run synth-1) and
+the eight macros take 1,885,208 um2, so the core is 4,670,469 um2. At a height
+of 1.3 times the width, the core is 1,895.52 um wide and 2,464.56 um tall, and
+the die adds a margin of about 7.6 um on each side.
+
+.. code-block:: text
+
+   north  +----------------+------------+----------------+
+          | acc 0  (N)     |            | acc 1  (N)     |  385.37
+          +----------------+   centre   +----------------+
+          |  channel C1: read capture, add and write, acc 0-3  |  200.34
+          +----------------+  channel   +----------------+
+          | acc 2  (FS)    |  524.54    | acc 3  (FS)    |  385.37
+          | acc 4  (N)     |            | acc 5  (N)     |  385.37
+          +----------------+------------+----------------+
+   west   |  main band: delay line, trees, FFT, wipe-off,    |  916.77  east
+   pins   |  decoder, sequencer, chain registers             |  pins
+          +----------------+  gap       +----------------+
+          | snapshot even  |  326.56    | snapshot odd   |  191.34
+   south  +----------------+------------+----------------+
+            784.48                         784.48
+
+The width is two accumulator macros (2 x 685.49 um) and the centre channel
+(524.54 um). The height is the snapshot row (191.34 um), three accumulator rows
+(3 x 385.37 um), channel C1 (200.34 um) and the main band, which takes the rest
+(916.77 um). C1 holds 120 um of rows between two 40 um halos, more than the
+55 um that four sixths of the accumulator's logic would need at 50% density,
+because its cells sit at the macros' pins. The snapshot macros leave a gap of
+326.56 um between them for the south pins.
+
+Every macro is placed in orientation N or FS, so that all devices keep the
+standard cells' poly direction. Rows 1 and 2 face each other across C1, rows 2
+and 3 stand back to back, and row 3 faces the main band. The snapshot macros
+face north. Each macro has a halo of 40 um, and soft blockages keep logic out of
+the mouths of C1, the centre channel and the snapshot gap.
+
+The 60 chain pins of each side are on Metal3 in the lower half of the main
+band, 4.2 um apart from y = 323.82 um, and every east pin has exactly the offset
+of its west counterpart. The 21 south pins (clock, reset, instance strap, scan)
+are on Metal2 in the snapshot gap.
+
+Clock tree
+----------
+
+The targets at the slow corner with derates are an insertion delay of at most
+2.7 ns and a skew of at most 0.6 ns over every sink, SRAM clock pins included.
+The farthest sinks, in C1 under the outer pins of accumulator rows 1 and 2, are
+about 2.9 mm of route from the south pin, which a stock tree with a buffer
+every 200 um reaches only at the limit. The trunk is therefore built by script
+as a spine of large buffers on upper layers, about every 500 um, up the centre
+of the main band and the centre channel, with a branch along C1. The near taps
+get added delay so that every register tap arrives at the time of the farthest
+one, and the SRAM taps arrive about 0.3 ns ahead of the register mean, within
+the skew window, which helps the read paths and the macros' input hold. The
+tree builder works only below the taps, with a fanout of at most 8.
+
+The insertion budget is 1.3 ns for the port and spine, 0.9 ns for gates and
+leaves and 0.5 ns of margin.
+
+Power grid
+----------
+
+Metal1 rails (0.44 um) feed the rows. Horizontal Metal5 straps, 1.6 um wide at a
+37.8 um pitch, cover the whole core and cross the SRAMs' vertical Metal4 supply
+pins, to which they connect. Vertical TopMetal1 straps, 3.0 um wide at a
+75.6 um pitch, are the block's VDD and VSS pins. TopMetal2 is left to the chip,
+whose straps feed the block where they cross the TopMetal1 straps. The static IR
+drop is at most 3% of the supply on each rail.
+
+Timing budgets
+--------------
+
+============================  ==============================================
+Path                          Budget
+============================  ==============================================
+Register to register          10 ns - 0.3 ns uncertainty, 5% derates on cells
+                              and nets
+SRAM read to capture          7.5 ns access (accumulator) or 6.4 ns
+                              (snapshot), with derate, leaves about 1.5 ns:
+                              no logic between the macro and its register
+Chain inputs and outputs      3.5 ns outside the block each way, from the
+                              mean clock arrival; minimum input delay 0 and
+                              minimum output delay -0.2 ns
+``rst_n``                     5.0 ns outside, registered at the pin
+Scan ports in ``shift``       10 ns outside of the 40 ns period
+Hold buffers                  under 8% of cell area
+============================  ==============================================
+
+Both ends of every chain are registered at the pins, so the block's own
+clock-to-pin and pin-to-register times stay well inside the 3.5 ns that its
+abutting neighbour assumes. For hold across the abutment, every chain output
+changes at least 0.2 ns plus the hold uncertainty after the mean clock arrival
+at the fast corner, so two abutted instances hold with up to 0.2 ns between
+their mean clock arrivals.
+
+Test
+----
+
+Full scan uses eight chains, balanced to within one flop, from ``scan_in[k]``
+to ``scan_out[k]``. Scan flops replace every flop before the power grid, and
+the chains are stitched by placement after global placement. ``scan_en`` selects
+the scan input of every flop, opens every clock gate through its test enable and
+holds the memory enables off, so that a shift neither reads nor writes an SRAM.
+Shift runs at 25 MHz in mode ``shift``. In mode ``func``, ``scan_en`` is held low.

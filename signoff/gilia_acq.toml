@@ -1,5 +1,5 @@
 # Gilia-ACQ block, flat, one level
-include = "signoff/gilia_acq.limits.toml"
+include = ["signoff/gilia_acq.limits.toml", "signoff/gilia_acq_sources.toml"]
 design = "design.json"
 patience = 4
 
