@@ -44,15 +44,27 @@ step "signoff function" signoff_step build/ci/function.log \
 # Check the four-state reset behaviour
 step "xprop" bash scripts/xprop_check.sh
 
-# Run the flow through global placement
+# Run the flow through global placement, then legalize
 step "flow through global placement" make ci-place
+step "detailed placement" make place
 
 # Check constraints and taps on the placed database
 step "signoff early" signoff_step build/ci/early.log \
-  --early build/gilia_acq/4_1_global_place.odb --out build/signoff_early
+  --early build/gilia_acq/4_place.odb --out build/signoff_early
 
 # Hold the placed design to the floorplan and scan targets
-step "floorplan targets" openroad -no_init -exit -threads 4 scripts/check_floorplan.tcl build/gilia_acq/4_1_global_place.odb
+step "floorplan targets" sh scripts/check_floorplan.tcl build/gilia_acq/4_place.odb
+
+# Show that the floorplan check fails on a damaged copy
+floorplan_fault() {
+  sh tests/faults/floorplan_damage.tcl build/gilia_acq/4_place.odb build/ci/floorplan_damaged.odb || return 1
+  if sh scripts/check_floorplan.tcl build/ci/floorplan_damaged.odb > build/ci/floorplan_damaged.log 2>&1; then
+    echo "ci: the floorplan check passed a damaged database"
+    return 1
+  fi
+  grep 'FLOORPLAN FAIL' build/ci/floorplan_damaged.log
+}
+step "floorplan check on a bad input" floorplan_fault
 
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
