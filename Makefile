@@ -90,3 +90,6 @@ clean-flow:
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
+
+# Own checks of the targets that sign-off does not measure
+include scripts/checks.mk

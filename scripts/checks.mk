@@ -1,0 +1,70 @@
+# Gilia-ACQ own checks
+
+TOP ?= gilia_acq
+BUILD ?= build/$(TOP)
+CHECK_PLACED_DB ?= $(BUILD)/4_place.odb
+CHECK_ROUTED_DB ?= $(BUILD)/final.odb
+CHECK_NETLIST ?= $(BUILD)/final.v
+CHECK_VIEWS ?= $(BUILD)/views
+CHECK_SPEF_SLOW ?= $(CHECK_VIEWS)/$(TOP)_slow.spef
+CHECK_SPEF_TYP ?= $(CHECK_VIEWS)/$(TOP)_typ.spef
+CHECK_SPEF_FAST ?= $(CHECK_VIEWS)/$(TOP)_fast.spef
+CHECK_FAULTS ?= $(BUILD)/checks/faults
+
+# The scan shift runs on the final netlist, or on the placed database until there is one
+CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
+
+.PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-faults
+
+checks: check-floorplan check-clock check-hold check-scan check-abutted check-models
+
+check-floorplan:
+	scripts/check_floorplan.tcl $(CHECK_PLACED_DB)
+
+check-clock:
+	scripts/clock_report.tcl $(CHECK_ROUTED_DB) $(CHECK_SPEF_SLOW)
+
+check-hold:
+	scripts/hold_buffers.tcl $(CHECK_ROUTED_DB)
+
+check-scan:
+	scripts/scan_shift_sim.sh $(CHECK_SCAN_INPUT)
+
+check-abutted:
+	scripts/abutted_sta.tcl $(CHECK_NETLIST) $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW)
+
+# Run every corner, then fail if any of them failed
+check-models:
+	status=0; \
+	for corner in slow typ fast; do \
+	  case $$corner in slow) spef=$(CHECK_SPEF_SLOW);; typ) spef=$(CHECK_SPEF_TYP);; fast) spef=$(CHECK_SPEF_FAST);; esac; \
+	  scripts/check_models.tcl $$corner $(CHECK_VIEWS)/$(TOP)_$$corner.lib $(CHECK_NETLIST) $$spef || status=1; \
+	done; \
+	exit $$status
+
+# Run a check on a bad input: $(1) name, $(2) line that the failure must print, $(3) command
+# It passes only when the command exits non-zero with its FAIL verdict and the expected line.
+define expect_failure
+	@echo "faults: $(1) on its bad input"
+	@if $(3) > $(CHECK_FAULTS)/$(1).log 2>&1; then \
+	  echo "faults: $(1) passed on its bad input"; exit 1; \
+	fi; \
+	grep -E '^[A-Z]+ FAIL:' $(CHECK_FAULTS)/$(1).log | tail -n 1; \
+	grep -q -E '$(2)' $(CHECK_FAULTS)/$(1).log || { echo "faults: $(1) failed without '$(2)'"; exit 1; }
+endef
+
+check-faults:
+	@rm -rf $(CHECK_FAULTS) && mkdir -p $(CHECK_FAULTS)
+	tests/faults/floorplan_damage.tcl $(CHECK_PLACED_DB) $(CHECK_FAULTS)/floorplan.odb
+	$(call expect_failure,floorplan,FAIL .*are not mirrored,scripts/check_floorplan.tcl $(CHECK_FAULTS)/floorplan.odb)
+	tests/faults/clock_late_sink.tcl $(CHECK_ROUTED_DB) $(CHECK_FAULTS)/clock.odb
+	$(call expect_failure,clock,CLOCK FAIL: insertion delay,scripts/clock_report.tcl $(CHECK_FAULTS)/clock.odb $(CHECK_SPEF_SLOW))
+	tests/faults/hold_overbudget.tcl $(CHECK_ROUTED_DB) $(CHECK_FAULTS)/hold.odb
+	$(call expect_failure,hold,HOLD FAIL: hold buffers take,scripts/hold_buffers.tcl $(CHECK_FAULTS)/hold.odb)
+	tests/faults/scan_cut_chain.py $(CHECK_SCAN_INPUT) $(CHECK_FAULTS)/scan.v
+	$(call expect_failure,scan,never shows the pattern,scripts/scan_shift_sim.sh $(CHECK_FAULTS)/scan.v)
+	tests/faults/abutted_late_capture.py $(CHECK_NETLIST) $(CHECK_FAULTS)/abutted.v
+	$(call expect_failure,abutted,ABUTTED FAIL: [0-9]+ hold paths,scripts/abutted_sta.tcl $(CHECK_FAULTS)/abutted.v $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW))
+	tests/faults/models_skewed_arc.py $(CHECK_VIEWS)/$(TOP)_slow.lib $(CHECK_FAULTS)/models_slow.lib
+	$(call expect_failure,models,FAIL delay report_out_valid,scripts/check_models.tcl slow $(CHECK_FAULTS)/models_slow.lib $(CHECK_NETLIST) $(CHECK_SPEF_SLOW))
+	@echo "faults: every check failed on its bad input"

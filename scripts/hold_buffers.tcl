@@ -1,0 +1,123 @@
+#!/bin/sh
+# Hold buffer area \
+CHECK_ARGUMENTS="$*" openroad -no_init -no_splash -exit "$0"; status=$?; [ $status -eq 0 ] || [ $status -eq 2 ] || echo "HOLD FAIL: openroad stopped with status $status"; exit $status
+
+# Budget of the plan, as a share of standard-cell area
+set budget 0.08
+
+# repair_timing -hold names every buffer that it inserts hold<N>
+set hold_name {^hold[0-9]+$}
+
+proc say {text} {
+  puts "hold: $text"
+}
+
+proc stop {reason} {
+  puts "HOLD FAIL: $reason"
+  exit 2
+}
+
+# Read the arguments
+set arguments [expr {[info exists ::env(CHECK_ARGUMENTS)] ? $::env(CHECK_ARGUMENTS) : ""}]
+if {[llength $arguments] != 1} {
+  puts "usage: scripts/hold_buffers.tcl DB"
+  stop "expected one database"
+}
+set db_path [file normalize [lindex $arguments 0]]
+if {![file exists $db_path]} {
+  stop "database $db_path not found"
+}
+say "reading $db_path"
+read_db $db_path
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc area {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master getWidth] * [$master getHeight] / double($::dbu * $::dbu)}]
+}
+
+# Sum the standard-cell area, leaving out fill and decap
+set cell_area 0.0
+set cell_count 0
+set holds {}
+set other_delay_cells 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [area $inst]}]
+  incr cell_count
+  if {[regexp $hold_name [$inst getName]]} {
+    dict set holds $inst 1
+  } elseif {[string match *dlygate* [$master getName]]} {
+    incr other_delay_cells
+  }
+}
+say "hold buffers are the instances named hold<N>, as repair_timing -hold names them"
+say [format "%d standard cells, %.0f um2, without fill and decap" $cell_count $cell_area]
+if {$cell_count == 0} {
+  stop "the database has no standard cells"
+}
+
+# Find the hold buffers that lead, through other hold buffers, to an SRAM input
+proc feeds_memory {inst} {
+  set queue [list $inst]
+  set seen {}
+  while {[llength $queue]} {
+    set queue [lassign $queue current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach output [$current getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+      foreach load [[$output getNet] getITerms] {
+        if {![$load isInputSignal]} continue
+        set target [$load getInst]
+        if {[[$target getMaster] isBlock] && [regexp {^[AB]_} [[$load getMTerm] getName]]} {
+          return 1
+        }
+        if {[dict exists $::holds $target]} {
+          lappend queue $target
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set groups {memory {0 0.0} other {0 0.0}}
+set masters {}
+foreach inst [dict keys $holds] {
+  set group [expr {[feeds_memory $inst] ? "memory" : "other"}]
+  lassign [dict get $groups $group] count sum
+  dict set groups $group [list [incr count] [expr {$sum + [area $inst]}]]
+  dict incr masters [[$inst getMaster] getName]
+}
+
+# Report
+puts [format "hold: %-22s %7s %10s %9s" group cells area_um2 of_cells]
+set total_count 0
+set total_area 0.0
+foreach {group label} {memory "feeding SRAM inputs" other "elsewhere"} {
+  lassign [dict get $groups $group] count sum
+  puts [format "hold: %-22s %7d %10.0f %8.2f%%" $label $count $sum [expr {100 * $sum / $cell_area}]]
+  incr total_count $count
+  set total_area [expr {$total_area + $sum}]
+}
+set share [expr {$total_area / $cell_area}]
+puts [format "hold: %-22s %7d %10.0f %8.2f%%" total $total_count $total_area [expr {100 * $share}]]
+dict for {name count} $masters {
+  say "  $count x $name"
+}
+if {$total_count == 0} {
+  say "no hold buffers in this database, which has not been through hold repair or needed none"
+}
+if {$other_delay_cells} {
+  say "note: $other_delay_cells delay cells with other names are not counted as hold buffers"
+}
+
+if {$share >= $budget} {
+  stop [format "hold buffers take %.2f%% of the cell area, the budget is under %.0f%%" [expr {100 * $share}] [expr {100 * $budget}]]
+}
+say [format "%.2f%% of the cell area, budget under %.0f%%" [expr {100 * $share}] [expr {100 * $budget}]]
+puts "HOLD PASS"
+exit 0
