@@ -93,3 +93,8 @@ ci:
 
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
+
+# Sign-off: the flow to GDS and views, then the command and the own checks
+.PHONY: signoff
+signoff: final views
+	bash scripts/signoff_all.sh

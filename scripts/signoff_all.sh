@@ -1,0 +1,46 @@
+#!/usr/bin/env bash
+# Full sign-off of the block and the project's own checks
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${SIGNOFF_THREADS:-12}
+passed=0
+failed=0
+failures=()
+
+# Run one check and count its result
+check() {
+  local name=$1
+  shift
+  echo "signoff: ---- $name"
+  local start=$SECONDS
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "signoff: $name passed in $((SECONDS - start)) s"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "signoff: $name FAILED in $((SECONDS - start)) s"
+  fi
+}
+
+# Accept only SIGNOFF PASS from the command
+signoff_verdict() {
+  mkdir -p build/signoff
+  signoff run signoff/gilia_acq.toml -j "$threads" --out build/signoff/gilia_acq 2>&1 | tee build/signoff/gilia_acq.log
+  grep -q '^SIGNOFF PASS' build/signoff/gilia_acq.log
+}
+
+check "signoff command" signoff_verdict
+check "four-state reset" bash scripts/xprop_check.sh
+check "floorplan and scan targets" make check-floorplan CHECK_PLACED_DB=build/gilia_acq/final.odb
+check "clock insertion and skew" make check-clock
+check "hold buffers" make check-hold
+check "scan shift" make check-scan
+check "abutted instances" make check-abutted
+check "timing models" make check-models
+check "own checks on bad inputs" make check-faults
+
+echo "signoff: failed: ${failures[*]:-none}"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
