@@ -3,9 +3,13 @@ include = ["signoff/gilia_acq.limits.toml", "signoff/gilia_acq_sources.toml"]
 design = "design.json"
 patience = 4
 
+# The database under judgement; -D database=4_place judges an earlier stage while working
+[vars]
+database = "final"
+
 [files]
 synth = "build/gilia_acq/1_synth.v"
-odb = "build/gilia_acq/final.odb"
+odb = "build/gilia_acq/$database.odb"
 gds = "build/gilia_acq/final.gds"
 
 [[macro]]
