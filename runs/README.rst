@@ -44,3 +44,12 @@ otherwise. Before the clock tree, clocks are ideal. Records explain each row.
      - not run
      - 943,094
      - :doc:`place-1`
+   * - cts-1
+     - global route, scripted spine
+     - +0.119
+     - 0.000
+     - +0.065 slow, +0.050 fast
+     - 0
+     - not run
+     - 1,020,292
+     - :doc:`cts-1`
