@@ -611,6 +611,8 @@ foreach bterm [$block getBTerms] {
 
 set routed 0
 set high {}
+# One decoder serves every net, because deleting a decoder by hand crashes OpenROAD
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   foreach swire [$net getSWires] {
@@ -627,7 +629,6 @@ foreach net [$block getNets] {
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
   incr routed
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set op [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
     set layer NULL
@@ -642,7 +643,6 @@ foreach net [$block getNets] {
       dict set high [$net getName] [$layer getName]
     }
   }
-  odb::delete_dbWireDecoder $decoder
 }
 if {$routed} {
   say "routing: $routed routed signal nets checked"
