@@ -24,6 +24,7 @@ module adder_tree #(
   logic [7:0]        count128;
   logic              count_clock;
   logic              sum_clock;
+  logic [7:0]        sum_high;
 
   // Pad a short segment with zeros
   assign leaf = LEAVES'(agree);
@@ -76,8 +77,11 @@ module adder_tree #(
   );
 
   // Convert the count to a signed sum of +1 and -1 terms
+  // The sum of N terms of +1 and -1 has the parity of N, so only its upper bits need a register.
   always_ff @(posedge sum_clock) begin
-    sum <= {count128, 1'b0} - 9'(INPUTS);
+    sum_high <= 8'(({count128, 1'b0} - 9'(INPUTS)) >> 1);
   end
+
+  assign sum = {sum_high, 1'(INPUTS % 2)};
 
 endmodule

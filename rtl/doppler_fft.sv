@@ -100,8 +100,11 @@ module doppler_fft (
   );
 
   // Input stage
-  logic signed [8:0] x_re [8];
-  logic signed [8:0] x_im [8];
+  // Packed arrays of signed elements, so that every register keeps its own name
+  typedef logic signed [8:0] partial_t;
+  typedef logic signed [9:0] fold_t;
+  partial_t [7:0] x_re;
+  partial_t [7:0] x_im;
 
   // Input n is segment 7-n, so n = 0 is the oldest segment
   always_ff @(posedge input_clock) begin
@@ -120,8 +123,8 @@ module doppler_fft (
   // of pair n is x[n] + (-j)^r x[n+4] and serves the bins with k mod 4 = r.
   logic signed [9:0]  y_re [4][4];
   logic signed [9:0]  y_im [4][4];
-  logic signed [9:0]  even_re [4];
-  logic signed [9:0]  even_im [4];
+  fold_t [3:0]        even_re;
+  fold_t [3:0]        even_im;
   logic signed [9:0]  lead1_re;
   logic signed [9:0]  lead1_im;
   logic signed [9:0]  lead3_re;
@@ -201,8 +204,8 @@ module doppler_fft (
   end
 
   // Product stage
-  logic signed [9:0]  even_re_p [4];
-  logic signed [9:0]  even_im_p [4];
+  fold_t [3:0]        even_re_p;
+  fold_t [3:0]        even_im_p;
   logic signed [10:0] e2_re_p;
   logic signed [10:0] e2_im_p;
   logic signed [10:0] e6_re_p;
@@ -339,8 +342,8 @@ module doppler_fft (
   end
 
   // Magnitude stage
-  logic [10:0] abs_re_q [16];
-  logic [10:0] abs_im_q [16];
+  logic [15:0][10:0] abs_re_q;
+  logic [15:0][10:0] abs_im_q;
   logic [10:0] major [16];
   logic [10:0] minor [16];
   logic [8:0]  magnitude [16];

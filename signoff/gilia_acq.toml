@@ -32,9 +32,3 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports, and the flow swaps in scan flops and stitches eight chains after global placement"
-
-# Yosys flattens the FFT's unpacked register arrays with another index order, so their registers
-# keep no name that pairs with the RTL; what they feed is checked through the random runs
-[[retimed]]
-registers = ["u_fft.x_re*", "u_fft.x_im*", "u_fft.even_re*", "u_fft.even_im*", "u_fft.abs_re_q*", "u_fft.abs_im_q*"]
-reason = "synthesis renames the bits of the FFT's unpacked register arrays (x, even and abs), so none pairs by name with the RTL; the random runs cover what they feed"
