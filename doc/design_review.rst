@@ -187,6 +187,8 @@ Second review
      - A serial clock spine reaches the main band about 1 ns before channel C1,
        so skew is about 1 ns against the 0.6 ns limit.
      - high
-     - Open: the clock tree is built in the first full pass. The spine's taps
-       are to be balanced by added delay, with the SRAM taps 0.3 ns early.
-     - not built yet; the insertion and skew measurement will cover it
+     - Every spine tap gets a target arrival, the farthest register tap's
+       time, and delay cells at the near taps meet it; the SRAM taps aim
+       earlier. The groups below the taps are balanced to one arrival.
+     - the project's insertion and skew measurement (``make check-clock``);
+       runs cts-1 and route-1

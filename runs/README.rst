@@ -53,3 +53,21 @@ otherwise. Before the clock tree, clocks are ideal. Records explain each row.
      - not run
      - 1,020,292
      - :doc:`cts-1`
+   * - route-1
+     - detailed route, GDS
+     - -0.026 (own extraction)
+     - -0.026
+     - -0.027 fast
+     - 0
+     - 0 router markers
+     - 1,020,449
+     - :doc:`route-1`
+   * - signoff-1
+     - sign-off of route-1
+     - +0.189
+     - 0.000
+     - -0.014 fast (chain outputs)
+     - n/a
+     - see record
+     - 1,020,449
+     - :doc:`signoff-1`
