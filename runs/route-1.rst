@@ -32,10 +32,17 @@ Scan shift               PASS    eight chains of 992 to 993 flops, every memory
 Abutted instances        FAIL    hold across the abutment at the fast corner, 13 of 63
                                  paths, worst -0.078 ns, with the east instance's
                                  clock 0.2 ns late; setup +7.681 ns
+Timing models            FAIL    Liberty against the block's own STA: 422 of 424 arc
+                                 edges off by more than 2% or 50 ps at slow, 411 at
+                                 typical, 241 at fast; worst a hold arc of
+                                 instance_id[0], 0.412 ns against 0.685 ns at slow
 =======================  ======  =====================================================
 
 The skew miss comes from the SRAM taps, which landed 0.4 ns ahead of the
 register mean where the plan asks for about 0.3 ns. The abutment miss and the
 sign-off's output-hold miss are the same cause: the east chain registers leave
 too little delay between their clock pin and the output pins at the fast
-corner. Both go to the ECO stage.
+corner. Both go to the ECO stage. The timing models' offsets are systematic
+(every hold arc low, by about 0.22 to 0.27 ns at slow and less at fast), which
+points at how the model generator treats the derates and the driver on the
+clock path; this was not traced in this run.
