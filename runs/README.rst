@@ -5,6 +5,10 @@ One row for each run that decided something. Figures are at the slow corner
 (1.08 V, 125 C) with 5% derates and 0.3 ns setup uncertainty unless a row says
 otherwise. Before the clock tree, clocks are ideal. Records explain each row.
 
+RTL freeze: the RTL is frozen as of the commit "Give every FFT register and tree
+sum its own name, so the netlist pairs with the RTL", which followed signoff-1.
+A later RTL change needs a reason from a report, a review or a failing test.
+
 .. list-table::
    :header-rows: 1
 
