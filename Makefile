@@ -91,6 +91,9 @@ clean-flow:
 ci:
 	bash scripts/ci.sh
 
+# Back end: clock tree, routing, GDS, views and ECO
+include flow/backend.mk
+
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 

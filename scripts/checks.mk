@@ -6,9 +6,9 @@ CHECK_PLACED_DB ?= $(BUILD)/4_place.odb
 CHECK_ROUTED_DB ?= $(BUILD)/final.odb
 CHECK_NETLIST ?= $(BUILD)/final.v
 CHECK_VIEWS ?= $(BUILD)/views
-CHECK_SPEF_SLOW ?= $(CHECK_VIEWS)/$(TOP)_slow.spef
-CHECK_SPEF_TYP ?= $(CHECK_VIEWS)/$(TOP)_typ.spef
-CHECK_SPEF_FAST ?= $(CHECK_VIEWS)/$(TOP)_fast.spef
+CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
+CHECK_SPEF_TYP ?= $(BUILD)/final_typ.spef
+CHECK_SPEF_FAST ?= $(BUILD)/final_fast.spef
 CHECK_FAULTS ?= $(BUILD)/checks/faults
 
 # The scan shift runs on the final netlist, or on the placed database until there is one
