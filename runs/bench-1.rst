@@ -36,5 +36,9 @@ Odd snapshot memory enable stuck at 1                      it adds idle reads on
                                                            own read
 =========================================================  =======================================
 
-The item stands in ``signoff/pending`` with this reason. Not run here: gate-level
+The item stands in ``signoff/pending`` with this reason. The control draw
+passes with 17 of 20, but its three survivors are gaps in the bench that no
+run has answered yet: the decoder's reset of its registered length-error event
+(a reset that lands in the cycle after a wrong-length flit), the write enable of
+an NCO word's upper part stuck on, and the replay gate enable stuck on. Not run here: gate-level
 simulation, equivalence and every layout check.
