@@ -2,7 +2,12 @@ signoff-1: first full sign-off run on the routed database
 =========================================================
 
 ``signoff run signoff/gilia_acq.toml -j 10`` on route-1 (``final.odb`` and
-``final.gds``), both modes, three corners. The RTL it read is the one that
+``final.gds``), both modes, three corners, 80 minutes in all (DRC alone 78).
+The verdict::
+
+    SIGNOFF FAIL gilia_acq (not signed off): 25 passed; failed: rtl, slack, electrical, record; open: mutants; not applicable: frozen, rebuilt, levels, faults
+    figures: ... die_area_um2=4.7384e+06 core_area_um2=4.6716e+06 cell_area_um2=1.0204e+06 wire_length_um=2.7989e+06 power_mw=87.403 period_ns=10 setup_slack_ns=0.18925 hold_slack_ns=-0.014062
+ The RTL it read is the one that
 route-1 was built from, before the change that pairs the FFT's registers with
 the netlist.
 
@@ -31,6 +36,14 @@ power          PASS
 ir             PASS        0.07% on VDD, 0.06% on VSS, at the integration
                            notes' feed points
 lvs            PASS
+drc            PASS        the kit's main and extra rules, 4,675 s
+goals          PASS        ``bench_offset_cycles`` 4,093.6 against at most 4,100
+record         ERROR       ``runs/signoff.csv`` has no row yet: the first
+                           ``--record`` run follows the ECO
+frozen         N/A         nothing is frozen
+rebuilt        N/A         no committed view
+levels         N/A         one level
+faults         N/A         no project fault listed
 corners        PASS
 parasitics     PASS
 sdc            PASS

@@ -14,9 +14,10 @@ two cycles.
 <img src="runs/routed_2026-12-20.png" width="300" alt="Routed Gilia-ACQ: six accumulator SRAMs in two columns, snapshot SRAMs at the south edge, logic in the main band and the centre channel">
 
 **Status: not signed off.** The full-size design is routed (run route-1), and the
-first full sign-off run (signoff-1) passes every check but four: `electrical` and
-`slack` (both fixed by the ECO stage that follows), `rtl` (fixed in the RTL after
-that run; it passes at placement) and `mutants` (open, see below). RTL freeze is
+first full sign-off run (signoff-1) passes 25 checks, DRC and LVS among them, and
+fails `electrical` and `slack` (for the ECO stage), `rtl` (fixed in the RTL after
+that run; it passes at placement) and `record` (written by the next full run), with
+`mutants` open. RTL freeze is
 declared as of the commit that pairs the FFT's registers with the netlist. Every
 open item stands in `signoff/pending` with its figure.
 
@@ -38,7 +39,8 @@ Figures are from the run named beside them (records in `runs/`).
 | Clock skew | at most 0.6 ns | 0.628 ns (open) | route-1 |
 | Hold buffers | under 8% of cell area | 1.32% (0.49% at memory inputs) | route-1 |
 | Static IR drop | 3% per rail | 0.07% VDD, 0.06% VSS | signoff-1 |
-| DRC, LVS | clean | LVS clean; DRC see signoff-1 | signoff-1 |
+| DRC, LVS | clean | both clean (DRC with the extra rules) | signoff-1 |
+| Power | | 87.4 mW on the workload run | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passed | signoff-1 |
 | Coverage | 90% lines and branches | passed | signoff-1 |
 | Timing models | within 2% or 50 ps of the block's STA | 422 of 424 arcs miss at slow, worst 0.272 ns (open) | route-1 |
