@@ -17,8 +17,8 @@ two cycles.
 first full sign-off run (signoff-1) passes 25 checks, DRC and LVS among them, and
 fails `electrical` and `slack` (for the ECO stage), `rtl` (fixed in the RTL after
 that run; it passes at placement) and `record` (written by the next full run), with
-`mutants` open. RTL freeze is
-declared as of the commit that pairs the FFT's registers with the netlist. Every
+`mutants` open. RTL freeze is declared as of the commit that pairs the FFT's
+registers with the netlist. Every
 open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
@@ -40,7 +40,7 @@ Figures are from the run named beside them (records in `runs/`).
 | Hold buffers | under 8% of cell area | 1.32% (0.49% at memory inputs) | route-1 |
 | Static IR drop | 3% per rail | 0.07% VDD, 0.06% VSS | signoff-1 |
 | DRC, LVS | clean | both clean (DRC with the extra rules) | signoff-1 |
-| Power | | 87.4 mW on the workload run | signoff-1 |
+| Power | no limit | 87.4 mW on the workload run | signoff-1 |
 | Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), control passed | signoff-1 |
 | Coverage | 90% lines and branches | passed | signoff-1 |
 | Timing models | within 2% or 50 ps of the block's STA | 422 of 424 arcs miss at slow, worst 0.272 ns (open) | route-1 |
@@ -56,7 +56,7 @@ sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the flow through global placement, `signoff run --early` on the placed database and the floorplan target check |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the flow through global and detailed placement, `signoff run --early` on the placed database, and the floorplan target check on it and on a damaged copy |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | The flow stages to placement; each writes `build/gilia_acq/N_stage.odb` and a report under `build/gilia_acq/reports/` |
 | `make cts`, `make global-route`, `make detail-route`, `make final`, `make views` | Clock spine and tree, timing repair, routing, fill, GDS, and the hand-off views (GDS, LEF, Liberty at three corners, netlist, SPEF, SDC) |
 | `make eco` | The scripted ECO stage on the routed database |
