@@ -75,3 +75,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - see record
      - 1,020,449
      - :doc:`signoff-1`
+   * - eco-1
+     - ECO on route-1
+     - +0.202 (own extraction)
+     - 0.000
+     - +0.018 fast
+     - 0
+     - 0 router markers; not signed off
+     - not measured
+     - :doc:`eco-1`

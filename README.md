@@ -86,7 +86,9 @@ a cache folder; nothing under it is committed.
 - `signoff` `mutants`: 25 of 30 caught; the five survivors are unreachable or change no
   output under any legal input (`runs/bench-1.rst`).
 - `signoff` `electrical` and `slack`: 41 capacitance pins, one SRAM address slew and
-  the output hold of 9 chain outputs on route-1; the ECO stage repairs them.
+  the output hold of 9 chain outputs on route-1. The ECO stage (run eco-1) fixed the
+  hold, the slew and skew (0.527 ns) in the flow's own extraction and left 3
+  capacitance pins; eco-1 has not been through sign-off yet.
 - `signoff` `rtl` on route-1: the route predates the RTL change that pairs the FFT's
   registers; the next full pass is built from the current RTL.
 - Own checks on route-1: clock skew 0.628 ns and hold across two abutted instances
