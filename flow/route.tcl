@@ -28,15 +28,15 @@ note "At global route:"
 report_corner_slack
 
 # Repair what the routes broke, and route the changed nets again
-# The margins cover what detailed routing and extraction take from the routed estimate:
-# 0.1 ns of setup, and 0.1 ns of hold at the fast corner.
-if {[sta::worst_slack -max] < 0.2 || [sta::worst_slack -min] < 0.15} {
+# The margins cover what detailed routing and extraction take from the routed estimate, up
+# to 0.1 ns. A hold margin of 0.15 ns doubled the hold buffers and gained 3 ps at the end.
+if {[sta::worst_slack -max] < 0.2 || [sta::worst_slack -min] < 0.1} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.2
   buffer_failing_enables 0.2
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
-  repair_timing -hold -hold_margin 0.15
+  repair_timing -hold -hold_margin 0.1
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
   detailed_placement
