@@ -8,8 +8,8 @@ BACKEND_TCL := flow/setup.tcl flow/backend.tcl
 VIEWS := $(BUILD)/views
 CORNERS := slow typ fast
 
-.PHONY: cts cts-repair global-route detail-route final views
-.PRECIOUS: $(STAMPS)/8_timing_model_%
+.PHONY: cts cts-repair global-route detail-route finish final views
+.PRECIOUS: $(STAMPS)/9_timing_model_%
 
 # Clock tree with the scripted spine
 cts: $(BUILD)/5_1_cts.odb
@@ -48,44 +48,43 @@ $(STAMPS)/6_2_detail_route: $(BUILD)/6_1_global_route.odb FORCE
 $(BUILD)/6_2_detail_route.odb: $(STAMPS)/6_2_detail_route
 	$(call run,6_2_detail_route,$(BACKEND_ENV) openroad -no_init -exit flow/detail_route.tcl)
 
-# Fill, final database, netlist, parasitics and GDS
-final: $(BUILD)/final.gds
+# Fill, extraction and GDS of the routed database
+finish: $(BUILD)/7_final.gds
 
 $(STAMPS)/7_final: $(BUILD)/6_2_detail_route.odb FORCE
 	$(call stamp,$(BUILD)/6_2_detail_route.odb constraints/$(TOP)_func.sdc $(BACKEND_TCL) \
 	  flow/finish.tcl flow/stream_gds.py)
 
-$(BUILD)/final.gds: $(STAMPS)/7_final
+$(BUILD)/7_final.gds: $(STAMPS)/7_final
 	$(call run,7_final,$(BACKEND_ENV) openroad -no_init -exit flow/finish.tcl)
+
+# Scripted ECO on the routed database, which writes the final database, netlist, SPEFs and GDS
+# A trial ECO may start elsewhere: make final FINISHED_DB=path FINISHED_SPEF=prefix BUILD=folder
+# The parasitics of each corner are read from PREFIX_CORNER.spef.
+FINISHED_DB ?= $(BUILD)/7_final.odb
+FINISHED_SPEF ?= $(BUILD)/7_final
+final: $(BUILD)/final.gds
+
+$(STAMPS)/8_eco: $(BUILD)/7_final.gds FORCE
+	$(call stamp,$(FINISHED_DB) $(foreach corner,$(CORNERS),$(FINISHED_SPEF)_$(corner).spef) \
+	  constraints/$(TOP)_func.sdc $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py)
+
+$(BUILD)/final.gds: $(STAMPS)/8_eco
+	$(call run,8_eco,$(BACKEND_ENV) FINAL_DB=$(FINISHED_DB) FINAL_SPEF=$(FINISHED_SPEF) openroad -no_init -exit flow/eco.tcl)
 
 # Hand-off views, with each corner's timing model in a session of its own
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
 
-$(STAMPS)/8_views: $(BUILD)/final.gds FORCE
+$(STAMPS)/9_views: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) \
 	  constraints/$(TOP)_func.sdc $(BACKEND_TCL) flow/views.tcl)
 
-$(VIEWS)/$(TOP).lef: $(STAMPS)/8_views
-	$(call run,8_views,$(BACKEND_ENV) openroad -no_init -exit flow/views.tcl)
+$(VIEWS)/$(TOP).lef: $(STAMPS)/9_views
+	$(call run,9_views,$(BACKEND_ENV) openroad -no_init -exit flow/views.tcl)
 
-$(STAMPS)/8_timing_model_%: $(BUILD)/final.gds FORCE
+$(STAMPS)/9_timing_model_%: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb $(BUILD)/final_$*.spef constraints/$(TOP)_func.sdc $(BACKEND_TCL) \
 	  flow/timing_model.tcl)
 
-$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/8_timing_model_%
-	$(call run,8_timing_model_$*,$(BACKEND_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/timing_model.tcl)
-
-# Scripted ECO on the routed database: make eco FINAL_DB=path FINAL_SPEF=prefix
-# The parasitics of each corner are read from PREFIX_CORNER.spef.
-FINAL_DB ?= $(BUILD)/final.odb
-FINAL_SPEF ?= $(VIEWS)/$(TOP)
-.PHONY: eco
-
-eco: $(BUILD)/eco.gds
-
-$(STAMPS)/9_eco: $(FINAL_DB) FORCE
-	$(call stamp,$(FINAL_DB) $(foreach corner,$(CORNERS),$(FINAL_SPEF)_$(corner).spef) constraints/$(TOP)_func.sdc \
-	  $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py)
-
-$(BUILD)/eco.gds: $(STAMPS)/9_eco
-	$(call run,9_eco,$(BACKEND_ENV) FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) openroad -no_init -exit flow/eco.tcl)
+$(VIEWS)/$(TOP)_%.lib: $(STAMPS)/9_timing_model_%
+	$(call run,9_timing_model_$*,$(BACKEND_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/timing_model.tcl)

@@ -1,14 +1,14 @@
 # Scripted ECO on the routed database
 
 source flow/backend.tcl
-begin_stage 9_eco
+begin_stage 8_eco
 
 # Choose the input database and SPEFs
-set final_db $build_dir/final.odb
+set final_db $build_dir/7_final.odb
 if {[info exists ::env(FINAL_DB)]} {
   set final_db $::env(FINAL_DB)
 }
-set final_spef $view_dir/$top
+set final_spef $build_dir/7_final
 if {[info exists ::env(FINAL_SPEF)]} {
   set final_spef $::env(FINAL_SPEF)
 }
@@ -61,15 +61,65 @@ proc count_electrical {report} {
   return $counts
 }
 
-# List capacitance and slew violators
+# Read the pin limits of the slow corner's Liberty
+# A cell or bus without its own limit takes the library default.
+proc read_limits {paths} {
+  set limits {}
+  foreach path $paths {
+    set defaults {capacitance inf slew inf}
+    set cell {}
+    set pin {}
+    foreach line [split [read_text $path] \n] {
+      if {[regexp {^\s*default_max_(capacitance|transition)\s*:\s*"?([0-9.]+)} $line -> kind value]} {
+        dict set defaults [expr {$kind eq "transition" ? "slew" : $kind}] $value
+      } elseif {[regexp {^\s*cell\s*\(\s*"?(\w+)"?\s*\)} $line -> cell]} {
+        dict set limits $cell {} $defaults
+        set pin {}
+      } elseif {[regexp {^\s*(?:pin|bus)\s*\(\s*"?(\w+)"?\s*\)} $line -> pin]} {
+      } elseif {$cell ne "" && $pin ne "" && [regexp {^\s*max_(capacitance|transition)\s*:\s*"?([0-9.]+)} $line -> kind value]} {
+        dict set limits $cell $pin [expr {$kind eq "transition" ? "slew" : $kind}] $value
+      }
+    }
+  }
+  return $limits
+}
+
+proc pin_limit {kind name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string map {\\ {}} [string range $name 0 [expr {$slash - 1}]]]]
+  if {$slash < 0 || $inst eq "NULL"} {
+    return inf
+  }
+  set cell [[$inst getMaster] getName]
+  regsub {\[\d+\]$} [string range $name [expr {$slash + 1}] end] {} pin
+  if {![dict exists $::pin_limits $cell]} {
+    utl::error FLW 53 "no Liberty limits for $cell"
+  }
+  if {[dict exists $::pin_limits $cell $pin $kind]} {
+    return [dict get $::pin_limits $cell $pin $kind]
+  }
+  return [dict get $::pin_limits $cell {} $kind]
+}
+
+# List capacitance and slew violators, and pins within the margin of their limit
+# Routing the changed nets again moves their load by a few percent, so pins just under a limit
+# are repaired too. The design-wide limits below the smallest pin limits make the timer list
+# every candidate, and each is then held to its own Liberty limit less the margin.
 proc electrical_violators {report} {
+  set margin $::electrical_margin
+  set_max_capacitance [expr {(1.0 - $margin) * $::smallest_limits(capacitance)}] [current_design]
+  set_max_transition [expr {(1.0 - $margin) * $::smallest_limits(slew)}] [current_design]
   report_check_types -max_slew -max_capacitance -violators > $report
+  set_max_capacitance 1000 [current_design]
+  set_max_transition 1000 [current_design]
   set found {}
   set kind {}
   foreach line [split [read_text $report] \n] {
     regexp {^max (slew|capacitance)} $line -> kind
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
-      lappend found $kind $name
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s.*\(VIOLATED\)} $line -> name value]} {
+      if {$value > (1.0 - $margin) * [pin_limit $kind $name]} {
+        lappend found $kind $name
+      }
     }
   }
   return $found
@@ -188,9 +238,9 @@ proc changed_cells {} {
 # Measure the routed length of the spine nets, in um
 proc spine_lengths {} {
   set names [lmap net [$::block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
-  report_wire_length -net $names -detailed_route -file $::report_dir/9_eco_spine_lengths.txt
+  report_wire_length -net $names -detailed_route -file $::report_dir/8_eco_spine_lengths.txt
   set lengths {}
-  foreach line [split [read_text $::report_dir/9_eco_spine_lengths.txt] \n] {
+  foreach line [split [read_text $::report_dir/8_eco_spine_lengths.txt] \n] {
     if {[regexp {^drt: (\S+) (\S+)} $line -> name length]} {
       dict set lengths $name $length
     }
@@ -204,7 +254,7 @@ proc spine_lengths {} {
 # comes out 20 um or more shorter than in the input, so its wires are destroyed and routed
 # again. Reworked ends alone change a spine net by a few um.
 proc route_in_detail {} {
-  set drc $::report_dir/9_eco_route_drc.rpt
+  set drc $::report_dir/8_eco_route_drc.rpt
   for {set round 0} {$round < 3} {incr round} {
     detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
     set violations [count_route_violations $drc]
@@ -225,11 +275,29 @@ proc route_in_detail {} {
   utl::error FLW 52 "detailed_route still cuts the spine nets [join $cut {, }]"
 }
 
+# Read the electrical limits and their margin
+set electrical_margin 0.1
+set limit_files [list $slow_lib]
+foreach name $macro_names {
+  lappend limit_files $sram_dir/lib/${name}_slow_1p08V_125C.lib
+}
+set pin_limits [read_limits $limit_files]
+array set smallest_limits {capacitance inf slew inf}
+dict for {cell pins} $pin_limits {
+  dict for {pin entry} $pins {
+    dict for {kind value} $entry {
+      set smallest_limits($kind) [expr {min($smallest_limits($kind), $value)}]
+    }
+  }
+}
+note [format "Electrical margin %.0f%%, smallest limits %.3f pF and %.3f ns" [expr {100 * $electrical_margin}] \
+  $smallest_limits(capacitance) $smallest_limits(slew)]
+
 # Time the input database
 note "Before the ECO, extracted:"
 report_corner_slack
 report_clock_insertion
-set before [eco_figures $report_dir/9_eco_electrical_before.txt]
+set before [eco_figures $report_dir/8_eco_electrical_before.txt]
 
 # Record the spine lengths
 set spine_before [spine_lengths]
@@ -254,8 +322,11 @@ set_route_adjustments
 global_route -start_incremental
 
 # Delay the short chain outputs
-# The margin covers the few picoseconds between this extraction and sign-off's.
-set output_margin 0.03
+# The margin covers the on-chip variation between two abutted instances' clock trees, which
+# the port budgets leave out. The flat timing of an abutted pair missed hold by 0.064 ns more
+# than the block's own output check on route-1.
+set output_margin 0.12
+set output_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set output_delays 0
 foreach port $chain_outputs {
   set slack [worst_path_slack min fast -to $port]
@@ -270,10 +341,16 @@ foreach port $chain_outputs {
     utl::error FLW 48 "[get_full_name $port] has no output buffer to delay"
   }
   lassign [$driver getLocation] x y
-  insert_buffer -buffer_cell sg13g2_dlygate4sd1_1 -load_pins [get_pins [$driver getName]/A] \
+  set cell [get_full_name [insert_buffer -buffer_cell [lindex $output_delay_cells 0] \
+    -load_pins [get_pins [$driver getName]/A] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name eco_output_delay -net_name eco_output_delay_out
-  note [format "Output %s: hold %.3f ns at fast, delay cell before %s" [get_full_name $port] $slack [$driver getName]]
+    -buffer_name eco_output_delay -net_name eco_output_delay_out]]
+  foreach master $output_delay_cells {
+    replace_cell $cell $master
+    if {[worst_path_slack min fast -to $port] >= $output_margin} break
+  }
+  note [format "Output %s: hold %.3f ns at fast, %.3f ns after %s before %s" [get_full_name $port] $slack \
+    [worst_path_slack min fast -to $port] $master [$driver getName]]
   incr output_delays
 }
 note "Chain outputs delayed: $output_delays"
@@ -325,7 +402,7 @@ repair_design -cap_margin 5 -slew_margin 5
 set buffered_outputs {}
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
-  foreach {kind name} [electrical_violators $report_dir/9_eco_electrical_repair.txt] {
+  foreach {kind name} [electrical_violators $report_dir/8_eco_electrical_repair.txt] {
     set iterm [db_pin $name]
     if {$kind eq "capacitance" || [$iterm isOutputSignal]} {
       dict set drivers [$iterm getInst] $iterm
@@ -366,7 +443,7 @@ for {set round 0} {$round < 3} {incr round} {
 repair_timing -setup -setup_margin 0.05
 unset_case_analysis [get_ports scan_en]
 set_false_path -setup -from [get_ports scan_en]
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 unset_path_exceptions -setup -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -418,13 +495,13 @@ dict for {name net} $touched {
 note "Nets touched: [dict size $touched], wires destroyed: $destroyed"
 
 # Route the touched nets
-route_globally -end_incremental -congestion_report_file $report_dir/9_eco_congestion.rpt -verbose
+route_globally -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt -verbose
 global_connect
 set violations [route_in_detail]
 
 # Repair antennas
 for {set round 0} {$round < 3} {incr round} {
-  set antennas [check_antennas -report_file $report_dir/9_eco_antennas.txt]
+  set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
   note "Antenna violations: $antennas nets"
   if {!$antennas} break
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 20
@@ -432,13 +509,13 @@ for {set round 0} {$round < 3} {incr round} {
   set violations [route_in_detail]
 }
 if {$violations} {
-  utl::error FLW 45 "$violations router violations are left, see $report_dir/9_eco_route_drc.rpt"
+  utl::error FLW 45 "$violations router violations are left, see $report_dir/8_eco_route_drc.rpt"
 }
 foreach {name length} [spine_lengths] {
   note [format "Spine net %-24s %8.1f um, %8.1f um before" $name $length [dict get $spine_before $name]]
 }
 if {$antennas} {
-  utl::error FLW 49 "$antennas nets break the antenna rule after three repairs, see $report_dir/9_eco_antennas.txt"
+  utl::error FLW 49 "$antennas nets break the antenna rule after three repairs, see $report_dir/8_eco_antennas.txt"
 }
 
 # Fill and check supplies
@@ -450,19 +527,19 @@ check_supplies
 
 # Write the database, DEF and netlist
 # These go out before extraction, which drops the router's patches.
-write_db $build_dir/eco.odb
-write_def $build_dir/eco.def
-write_verilog -remove_cells $fill_cells $build_dir/eco.v
-note "Written: $build_dir/eco.odb, eco.def, eco.v"
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+note "Written: $build_dir/final.odb, final.def, final.v"
 
 # Extract and time the result
-extract_corner_spefs $build_dir/eco
+extract_corner_spefs $build_dir/final
 note "After the ECO, extracted:"
 report_corner_slack
 report_clock_insertion
 report_hold_buffers
 report_setup_timing
-set after [eco_figures $report_dir/9_eco_electrical_after.txt]
+set after [eco_figures $report_dir/8_eco_electrical_after.txt]
 
 # Tabulate the figures and cells
 note [format "%-30s %10s %10s" "Figure (ns, or pins)" before after]
@@ -483,12 +560,15 @@ dict for {kind masters} [dict get $changes added] {
 note [format "Cells resized: %d, moved: %d, removed: %d" [llength [dict get $changes resized]] \
   [llength [dict get $changes moved]] [dict get $changes removed]]
 
+# Draw the routed layout
+save_stage_image $report_dir/8_eco.png
+
 # Stream the GDS
 set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
 foreach name $macro_names {
   lappend gds_files $sram_dir/gds/$name.gds
 }
-if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/eco.def $build_dir/eco.gds --top $top \
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/final.def $build_dir/final.gds --top $top \
   --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
   utl::error FLW 47 "the GDS was not written: $message"
 }

@@ -19,13 +19,13 @@ check_supplies
 note "Antenna violations: [check_antennas -report_file $report_dir/7_final_antennas.txt] nets"
 
 # Write the database, DEF and netlist before extraction, which drops the router's patches
+# The ECO stage starts from these and writes the final database.
 write_db $build_dir/7_final.odb
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
+write_def $build_dir/7_final.def
+write_verilog -remove_cells $fill_cells $build_dir/7_final.v
 
 # Time the extracted layout at each corner
-extract_corner_spefs $build_dir/final
+extract_corner_spefs $build_dir/7_final
 note "Final, extracted:"
 report_corner_slack
 unset_case_analysis [get_ports scan_en]
@@ -43,7 +43,7 @@ set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
 foreach name $macro_names {
   lappend gds_files $sram_dir/gds/$name.gds
 }
-if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/final.def $build_dir/final.gds --top $top \
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/7_final.def $build_dir/7_final.gds --top $top \
   --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
   utl::error FLW 47 "the GDS was not written: $message"
 }

@@ -2,7 +2,7 @@
 
 source flow/backend.tcl
 set corner $::env(VIEW_CORNER)
-begin_stage 8_timing_model_$corner
+begin_stage 9_timing_model_$corner
 
 # Load this corner alone
 # With several corners loaded, the fast model takes the slow corner's clock-to-output.

@@ -1,7 +1,7 @@
 # Hand-off views: abstract, netlist, parasitics and constraints
 
 source flow/backend.tcl
-begin_stage 8_views
+begin_stage 9_views
 
 read_views
 read_db $build_dir/final.odb

@@ -4,6 +4,12 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 threads=${SIGNOFF_THREADS:-12}
+
+# Write the figures to runs/signoff.csv only when asked, so that other runs are judged against them
+record=()
+if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+  record=(--record)
+fi
 passed=0
 failed=0
 failures=()
@@ -27,7 +33,7 @@ check() {
 # Accept only SIGNOFF PASS from the command
 signoff_verdict() {
   mkdir -p build/signoff
-  signoff run signoff/gilia_acq.toml -j "$threads" --out build/signoff/gilia_acq 2>&1 | tee build/signoff/gilia_acq.log
+  signoff run signoff/gilia_acq.toml "${record[@]}" -j "$threads" --out build/signoff/gilia_acq 2>&1 | tee build/signoff/gilia_acq.log
   grep -q '^SIGNOFF PASS' build/signoff/gilia_acq.log
 }
 
