@@ -199,6 +199,7 @@ class Stimulus:
         self.flits = {}
         self.labels = {}
         self.checks = []
+        self.error_counts = []
         self.figure_pass = None
 
     def grow(self, length):
@@ -406,6 +407,40 @@ def confirm_float(snapshot, word, code, phase, bin_index, name):
         raise SystemExit(f"{name}: floating-point search peaks at phase {found_phase} bin {found_bin}, "
                          f"built for phase {phase} bin {bin_index}")
     print(f"  floating-point search: peak at offset {offset} phase {found_phase} bin {found_bin}")
+
+
+def confirm_errors(stim, result):
+    """Error words that the stimulus implies in a window of edges must agree with the model."""
+    for begin, end, words, text in stim.error_counts:
+        found = sum(1 for edge, word in result.own if begin <= edge < end and (word >> 27) & 7 == model.ERROR)
+        if found != words:
+            raise SystemExit(f"{stim.name}: {found} error words for {text} in the model, {words} from the stimulus")
+    if stim.error_counts:
+        print(f"  {len(stim.error_counts)} windows with the error words as built")
+
+
+def confirm_word_matters(stim, word, changed):
+    """A pass over the stored snapshot must judge the two NCO words differently, or a changed word goes unseen."""
+    result = stim.simulate(pad=100)
+    for offset in range(2):
+        lane = result.snapshot[offset::2]
+        kept = model.judge_offset(model.offset_final_sums(lane, word, result.code))
+        other = model.judge_offset(model.offset_final_sums(lane, changed, result.code))
+        if all(np.array_equal(a, b) for a, b in zip(kept, other)):
+            raise SystemExit(f"{stim.name}: NCO words {word:08x} and {changed:08x} give the same offset {offset}")
+        print(f"  offset {offset}: largest sum {kept[1].max()} with {word:08x}, {other[1].max()} with {changed:08x}")
+
+
+def length_error_packets(target):
+    """Short packets that raise one length error each, with the index of the flit that raises it."""
+    threshold = header(target, model.LOAD_THRESHOLD)
+    entry = header(target, model.LOAD_ENTRY, 6)
+    return [
+        ("header last", [(threshold, True)], 0),
+        ("final not last", [(threshold, False), (0x0021, False)], 1),
+        ("early last", [(entry, False), (0x0123, True)], 1),
+        ("cut by header", [(entry, False), (0x0456, False), (threshold, False), (0x0022, True)], 2),
+    ]
 
 
 def configure(stim, cycle, target, code=None, threshold=None, entries=(), gap=0):
@@ -643,7 +678,23 @@ def run_packet_reset():
     cycle = cycle + len(code_packet)
     cycle = configure(stim, cycle + 3, me, code, 50, [(3, nco_word(500.0), True)])
     cycle = stim.send(cycle, start(me))
-    cycle = stim.send(cycle + 3, abort(me))
+    cycle = stim.send(cycle + 3, abort(me)) + 30
+
+    # Sweep length errors across short resets, one trial per edge from E0-2 to E1+3
+    for length in (1, 2, 3):
+        for name, flits, error_index in length_error_packets(me):
+            stim.label(cycle, f"{name}, reset {length}")
+            for position in range(-2, length + 3):
+                reset_at = cycle + 6
+                stim.reset(reset_at, length)
+                stim.send(reset_at + position - error_index, flits)
+                end = reset_at + length + 20
+                # Expect the error of a lone header only when the chain takes it early enough to be inserted before
+                # the reset acts (E0-2 or earlier), or once the chain is open again (E1+3 or later).
+                if len(flits) == 1:
+                    words = int(position <= -2 or position >= length + 2)
+                    stim.error_counts.append((cycle, end, words, f"{name} at E0{position:+d}, reset {length}"))
+                cycle = end
     stim.idle(cycle, 30)
     return stim
 
@@ -739,7 +790,32 @@ def run_config():
         record = pass_record(stim)
         _, last = search_end(record)
         cycle = stim.send(last + delay - 2, abort(me)) + 20
-    stim.idle(cycle, 30)
+
+    # Load the other entries switched off. Every load that follows must leave the entries as stored: refused ones
+    # during a search, then ones for instance 0. Each switches on an entry that is off, or changes the top two NCO
+    # bits of entry 5, the one searched.
+    changed = word ^ (3 << 30)
+    stim.label(cycle, "load entries off")
+    cycle = configure(stim, cycle, me, entries=[(entry, word, False) for entry in (3, 6, 7)])
+    stim.label(cycle, "entry loads in search")
+    cycle = stim.send(cycle, start(me, reuse=True))
+    record = pass_record(stim)
+    cycle = record.replay_start + 300
+    for entry in range(model.ENTRIES):
+        cycle = stim.send(cycle, load_entry(me, entry, changed, True)) + 3
+    _, last = search_end(record)
+    stim.label(last + 20, "entry loads for instance 0")
+    cycle = last + 20
+    for entry in range(model.ENTRIES):
+        cycle = stim.send(cycle, load_entry(0, entry, changed, entry != 5))
+    stim.label(cycle + 4, "search stored entries")
+    cycle = stim.send(cycle + 4, start(me, reuse=True))
+    record = pass_record(stim)
+    if record.entries != [5]:
+        raise SystemExit(f"config: last pass searches entries {record.entries}, not entry 5 alone")
+    confirm_word_matters(stim, word, changed)
+    _, last = search_end(record)
+    stim.idle(cycle, last - cycle + 40)
     return stim
 
 
@@ -854,6 +930,7 @@ def main():
         result = stim.simulate()
         summarize(stim, result)
         confirm_checks(stim, result)
+        confirm_errors(stim, result)
         write_case(stim, result)
     total = sum(path.stat().st_size for path in CASES.glob("*.hex"))
     print(f"done in {time.time() - begin:.1f} s, {total // 1024} KiB in {CASES.relative_to(ROOT) if CASES.is_relative_to(ROOT) else CASES}")
