@@ -30,14 +30,14 @@ First review
        The detector sends markers, the maximum and the pass end. The block is
        busy until the pass end is queued, and an abort clears the valids in
        flight.
-     - ``drain``, ``config_errors``
+     - ``drain``, ``config``
    * - R2
      - A packet is cut by reset. Its next payload flit is then read as a header
        and may load a threshold in this and every downstream instance.
      - high
      - Only headers have bit 15 set. Payload found where a header is expected
        is discarded up to the next header, with one framing error.
-     - ``reset_packet``
+     - ``packet_reset``
    * - R3
      - A reset register inside a clock-gated group keeps its value through a
        synchronous reset while the gate is closed, so the next capture is
@@ -45,7 +45,7 @@ First review
      - high
      - Groups with reset registers have the internal reset in their gate
        enable.
-     - ``reset_traffic``, with reset in mid-capture and a full pass after it;
+     - ``reset``, with reset in mid-capture and a full pass after it;
        RTL assertions on the reset values
    * - R4
      - A chain bit goes from one instance's east register straight into the
@@ -71,14 +71,14 @@ First review
      - medium
      - Every word carries the instance and a kind. Crossings take their entry
        from the preceding marker, and the maximum takes two words.
-     - ``layouts``: a maximum in entry 7, offset 1, phase 1,022
+     - ``drain``: a maximum in entry 7, offset 1, phase 1,022
    * - R7
      - With threshold 0 and a busy report chain the queue fills with crossings,
        and the maximum and pass end meet a full queue.
      - medium
      - The queue reserves room for every word that must not be lost and drops
        crossings first. The pass end counts the dropped crossings.
-     - ``queue_full``
+     - ``queue``
    * - R8
      - The throughput figure with one entry is 4,092 plus the whole latency,
        over the limit, while eight entries meet it.
@@ -115,7 +115,7 @@ First review
      - medium
      - Loaded flags and entry enables reset. Loads write through, a bad load
        clears its flag, and a start is refused until every item is loaded.
-     - four-state simulation after reset; ``config_errors``
+     - four-state simulation after reset; ``config``
    * - R13
      - During scan shift the memories see random enables and are read and
        written every cycle.
@@ -134,7 +134,7 @@ First review
        are not invalid in every cycle of reset.
      - low
      - The specification names the closed cycles from ``rst_n``.
-     - ``reset_traffic``, every port in every cycle around both edges
+     - ``reset``, every port in every cycle around both edges
    * - R16
      - With one code register, each code would need its own capture.
      - low
@@ -142,7 +142,7 @@ First review
      - ``order``: two codes searched on one capture
 
 Second review
-------------
+-------------
 
 .. list-table::
    :header-rows: 1
@@ -160,14 +160,14 @@ Second review
      - high
      - Only entries that are both loaded and enabled are searched, and a start
        with none is refused (not ready).
-     - ``config_errors``
+     - ``config``
    * - S2
      - A start with reuse after an aborted capture, or after reset, searches a
        partial or random snapshot.
      - high
      - A snapshot-valid flag, cleared by reset and by a new capture, set when
        both lanes' last words are written. Reuse without it is refused.
-     - ``config_errors``
+     - ``config``
    * - S3
      - Refused packets during a long busy stretch of the report chain create
        more error reports than any queue can hold, so either errors or the
@@ -175,14 +175,14 @@ Second review
      - high
      - Errors merge into one pending error word with cause bits and a count,
        beside the queue, and a start needs room for its pass's reserve.
-     - ``queue_full`` (error storm)
+     - ``queue`` (error storm)
    * - S4
      - An abort that meets the natural end of a pass could give a second
        pass-end report, and an abort between the two maximum words is open.
      - medium
      - Each accepted start gives exactly one pass end. An abort is ignored when
        idle or once the last window has reached the detector.
-     - ``config_errors``
+     - ``config``
    * - S5
      - A serial clock spine reaches the main band about 1 ns before channel C1,
        so skew is about 1 ns against the 0.6 ns limit.
@@ -192,3 +192,17 @@ Second review
        earlier. The groups below the taps are balanced to one arrival.
      - the project's insertion and skew measurement (``make check-clock``);
        runs cts-1 and route-1
+   * - S6
+     - A bench probe after RTL freeze found two decoder cases that the plan
+       left open and in which the model and the RTL disagreed. A START or
+       ABORT whose header lacks ``last`` started or stopped a pass in the
+       model. A load header that cuts an open packet while the block is busy
+       counted two errors in the model and one in the RTL.
+     - medium
+     - The plan now states the RTL's behaviour. A START or ABORT without
+       ``last`` gives only a length error. The error count adds one for each
+       cycle in which the decoder finds new errors and one for a refused
+       START. The model follows the plan.
+     - ``config``: a START without ``last`` while idle and an ABORT without
+       ``last`` in a search for the first case, loads cut by a load header
+       and by a START header in a search for the second

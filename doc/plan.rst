@@ -27,28 +27,28 @@ two's-complement I and Q at two samples per chip (6.138 Msps), so one code
 period is 2,046 samples and one chip-rate lane (every second sample) holds 1,023
 samples per code period.
 
-============================  ===========================  ===========================================
-Unit                          Modules                      Function
-============================  ===========================  ===========================================
-Chains                        ``chain_stage`` x3           Two-cycle pass-through of samples, packets
-                                                           and reports; report insertion
-Packet decoder                ``packet_decoder``           Framing, addressing, loads, commands, errors
-Pass sequencer                ``pass_sequencer``           Capture, replay order, window tags, abort
-Snapshot buffer               ``snapshot_buffer``,         Capture of 8,184 samples, replay by lane
+============================  ==============================  ===========================================
+Unit                          Modules                         Function
+============================  ==============================  ===========================================
+Chains                        ``chain_stage`` x3              Two-cycle pass-through of samples, packets
+                                                              and reports; report insertion
+Packet decoder                ``packet_decoder``              Framing, addressing, loads, commands, errors
+Pass sequencer                ``pass_sequencer``              Capture, replay order, window tags, abort
+Snapshot buffer               ``snapshot_buffer``,            Capture of 8,184 samples, replay by lane
                               ``sram_sp_512x64`` x2
-Carrier wipe-off              ``carrier_wipeoff``          32-bit NCO, 32-entry table, sign reduction
-Matched-filter array          ``matched_filter``,          1,024-position delay line, 1,023-chip code,
-                              ``mf_segment`` x8,           eight 128-tap segments, one phase per clock
+Carrier wipe-off              ``carrier_wipeoff``             32-bit NCO, 32-entry table, sign reduction
+Matched-filter array          ``matched_filter``,             1,024-position delay line, 1,023-chip code,
+                              ``mf_segment`` x8,              eight 128-tap segments, one phase per clock
                               ``adder_tree`` x16
-Doppler FFT                   ``doppler_fft``              16 bins across the segments and magnitude
-Noncoherent accumulator       ``noncoherent_accumulator``, Three code periods per phase and bin
+Doppler FFT                   ``doppler_fft``                 16 bins across the segments and magnitude
+Noncoherent accumulator       ``noncoherent_accumulator``,    Three code periods per phase and bin
                               ``sram_dp_1024x32`` x6
-Detector                      ``detector``                 Crossings, pass maximum, markers, pass end
-Report queue                  ``report_queue``             16-word queue with reserve, error merging
-Wrappers                      ``clock_gate``,              Kit cells and macros appear only here
+Detector                      ``detector``                    Crossings, pass maximum, markers, pass end
+Report queue                  ``report_queue``                16-word queue with reserve, error merging
+Wrappers                      ``clock_gate``,                 Kit cells and macros appear only here
                               ``sram_sp_512x64``,
                               ``sram_dp_1024x32``
-============================  ===========================  ===========================================
+============================  ==============================  ===========================================
 
 Normal operation
 ----------------
@@ -166,7 +166,9 @@ P be the payload length of the command.
 * A flit with ``last`` set before payload flit P-1 (for P = 0, no such case) ends
   the packet short: length error.
 * Payload flit P-1 (the header, for P = 0) without ``last`` set: length error,
-  and the following payload flits are discarded up to the next header.
+  and the following payload flits are discarded up to the next header. A START
+  or ABORT whose header lacks ``last`` is not acted on and neither starts nor
+  stops a pass.
 * A header while a packet is open ends that packet short: length error, and the
   new header is decoded normally.
 * A payload flit outside any packet (after reset, or after a complete packet):
@@ -381,10 +383,13 @@ Report queue
 ------------
 
 The queue holds 16 words. A pending-error register stands beside it. Errors
-never enter the queue: each new error ORs its cause into the pending error and
-adds one to its count, so an error storm cannot take the room that the pass
-needs. When the pending error is sent, it is cleared, and an error in that same
-cycle starts a new pending error.
+never enter the queue, so an error storm cannot take the room that the pass
+needs. Each new error ORs its cause into the pending error. The count adds one
+for each cycle in which the decoder finds new errors, however many, and one more
+for a refused START. A load header that cuts an open packet while the instance
+is busy therefore counts one, with the length and busy causes, and a START header
+that cuts a packet and is refused counts two. When the pending error is sent, it
+is cleared, and an error in that same cycle starts a new pending error.
 
 In a cycle where the report chain's west register holds no report, the east
 register takes the pending error if there is one, else the head of the queue.

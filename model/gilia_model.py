@@ -251,9 +251,10 @@ class Model:
     # Decoder
 
     def error(self, cause):
-        # Every error counts one, also when two meet in one cycle (a header that cuts a packet and is refused).
+        # The decoder's errors of one flit count one together, whatever their causes, and a refused START counts
+        # one more of its own.
         self.new_causes |= cause
-        self.new_errors += 1
+        self.decoder_error = True
 
     def searched_entries(self):
         return [e for e in range(ENTRIES) if self.entry_loaded[e] and self.enable[e]]
@@ -271,8 +272,8 @@ class Model:
             self.error(COMMAND)
             self.mode = SKIP
             return
-        # The length of every addressed packet with a known command is checked, accepted or not. START and ABORT act
-        # at their header even when the packet then turns out too long.
+        # The length of every addressed packet with a known command is checked, accepted or not. A START or ABORT
+        # acts at its header only when the header carries last, and then even if the packet turns out too long.
         self.command, self.argument, self.size, self.count = command, argument, PAYLOAD[command], 0
         if command in (LOAD_CODE, LOAD_ENTRY, LOAD_THRESHOLD):
             self.accepted = not busy
@@ -284,9 +285,9 @@ class Model:
                 self.threshold_loaded = False
             else:
                 self.entry_loaded[argument & 7] = False
-        elif command == START:
+        elif command == START and last:
             self.start(argument & 1, edge, busy, queue_count)
-        elif command == ABORT:
+        elif command == ABORT and last:
             self.abort(edge, busy)
         if self.size == 0:
             if not last:
@@ -361,7 +362,8 @@ class Model:
         record = Pass(entries, bool(reuse), edge, causes)
         self.passes.append(record)
         if causes:
-            self.error(causes)
+            self.new_causes |= causes
+            self.start_error = True
             return
         self.busy = True
         self.active = record
@@ -469,7 +471,7 @@ class Model:
 
         busy, queue_count = self.busy, len(self.queue)
         capturing = self.active is not None and self.active.capturing
-        self.new_causes, self.new_errors = 0, 0
+        self.new_causes, self.decoder_error, self.start_error = 0, False, False
 
         # Decode the flit taken two edges ago
         if self.flit_decode is not None:
@@ -500,9 +502,10 @@ class Model:
             self.own.append((t, out))
 
         # Merge new errors
-        if self.new_errors:
+        new_errors = int(self.decoder_error) + int(self.start_error)
+        if new_errors:
             causes, count = self.pending if self.pending is not None else (0, 0)
-            self.pending = (causes | self.new_causes, min(ERROR_COUNT_LIMIT, count + self.new_errors))
+            self.pending = (causes | self.new_causes, min(ERROR_COUNT_LIMIT, count + new_errors))
 
         for word in pushed:
             if len(self.queue) >= QUEUE_WORDS:

@@ -200,6 +200,7 @@ class Stimulus:
         self.labels = {}
         self.checks = []
         self.error_counts = []
+        self.error_words = []
         self.figure_pass = None
 
     def grow(self, length):
@@ -417,6 +418,13 @@ def confirm_errors(stim, result):
             raise SystemExit(f"{stim.name}: {found} error words for {text} in the model, {words} from the stimulus")
     if stim.error_counts:
         print(f"  {len(stim.error_counts)} windows with the error words as built")
+    for begin, end, wanted, text in stim.error_words:
+        found = [((word >> 20) & 0x7F, word & 0xFF) for edge, word in result.own
+                 if begin <= edge < end and (word >> 27) & 7 == model.ERROR]
+        if found != wanted:
+            raise SystemExit(f"{stim.name}: error words (causes, count) {found} for {text} in the model, {wanted} "
+                             f"from the stimulus")
+        print(f"  {text}: " + ", ".join(f"causes {causes:07b} count {count}" for causes, count in found))
 
 
 def confirm_word_matters(stim, word, changed):
@@ -815,7 +823,47 @@ def run_config():
         raise SystemExit(f"config: last pass searches entries {record.entries}, not entry 5 alone")
     confirm_word_matters(stim, word, changed)
     _, last = search_end(record)
+
+    # Send a START without last while idle and ready. The proper START waits out the pass that the first would
+    # have run, so that a wrongly started pass would show in full.
+    stim.label(last + 20, "start without last")
+    cycle = stim.send(last + 20, packet(header(me, model.START, 1), [0x0000]))
+    stim.error_words.append((last + 20, cycle + 10, [(model.LENGTH, 1)], "start without last"))
+    cycle += 2 * len(record.entries) * model.LANE_SAMPLES + 100
+    stim.label(cycle, "start after it")
+    proper = stim.send(cycle, start(me, reuse=True))
+    record = pass_record(stim)
+    if record.start_edge != proper + 1:
+        raise SystemExit(f"config: the last pass starts at edge {record.start_edge}, not at the proper START")
+    replay = record.replay_start
+
+    # Cut each opened load only after its own busy error has left, so that each error word holds the errors of
+    # one flit.
+    opened = [(header(me, model.LOAD_ENTRY, 3), False), (0x0011, False)]
+    stim.label(replay + 200, "load cuts load in search")
+    cycle = stim.send(replay + 200, opened)
+    stim.error_words.append((replay + 200, cycle + 10, [(model.BUSY, 1)], "opened load"))
+    cut = cycle + 12
+    cycle = stim.send(cut, load_threshold(me, 9))
+    stim.error_words.append((cut, cycle + 10, [(model.LENGTH | model.BUSY, 1)], "load cuts load"))
+    stim.label(cycle + 12, "start cuts load")
+    cycle = stim.send(cycle + 12, opened)
+    cut = cycle + 12
+    cycle = stim.send(cut, start(me))
+    stim.error_words.append((cut, cycle + 10, [(model.LENGTH | model.BUSY, 2)], "start cuts load"))
+
+    # Send an ABORT without last ahead of round 2. The pass must still run to its natural end with its crossings.
+    stim.label(replay + 1000, "abort without last")
+    cycle = stim.send(replay + 1000, packet(header(me, model.ABORT), [0x0000]))
+    stim.error_words.append((replay + 1000, cycle + 10, [(model.LENGTH, 1)], "abort without last"))
+    _, last = search_end(record)
     stim.idle(cycle, last - cycle + 40)
+    record = pass_record(stim)
+    result = stim.simulate()
+    later = [word for edge, word in result.own if edge > replay + 1000 and (word >> 27) & 7 == model.CROSSING]
+    if record.abort_edge is not None or not later:
+        raise SystemExit("config: the pass with an ABORT without last is aborted or has no crossings after it")
+    print(f"  {len(later)} crossings after the ABORT without last")
     return stim
 
 
