@@ -40,6 +40,7 @@ if {[llength $arguments] != 4} {
 }
 lassign $arguments corner liberty netlist spef
 lassign [lmap path [list $liberty $netlist $spef] {file normalize $path}] liberty netlist spef
+set ::env(CHECK_ARGUMENTS) [list $corner $liberty $netlist $spef]
 if {![dict exists $corner_views $corner]} {
   stop "unknown corner $corner"
 }
@@ -101,11 +102,12 @@ proc measure {role} {
     read_verilog $wrapper
     file delete $wrapper
     link_design gilia_acq_model
+
+    # Time the model under the SDC, derates included
+    # The view carries the derates in its check and clock tree arcs. Its clock-to-output
+    # arcs are plain and take the SDC's cell derates here, as they will at the top.
     read_sdc constraints/gilia_acq_func.sdc
     set_propagated_clock [all_clocks]
-
-    # The model carries the block's derated figures, so it is timed without derates
-    unset_timing_derate
   }
   set clock [get_clocks clk]
   set period [get_property $clock period]
