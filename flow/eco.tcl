@@ -356,8 +356,10 @@ foreach port $chain_outputs {
 note "Chain outputs delayed: $output_delays"
 
 # Delay the SRAM clock taps
-# Each candidate cell is tried in front of the tap, and the one nearest the target stays.
+# A tap more than 50 ps early gets a cell in front, and the candidate nearest the target
+# stays. The smallest candidate adds about 90 ps, so a tap closer than that is kept.
 set sram_lead 0.3
+set sram_tolerance 0.05
 set sram_tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
 set register_pins {}
 foreach sink [clock_sink_arrivals] {
@@ -375,6 +377,10 @@ foreach tap [lsort -dictionary [lmap inst [$block getInsts] {
     expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]}
   }]
   set start [mean_arrival $pins]
+  if {$start > $sram_target - $sram_tolerance} {
+    note [format "SRAM %s: %d pins at %.3f ns, kept" $tap [llength $pins] $start]
+    continue
+  }
   lassign [$inst getLocation] x y
   set cell [get_full_name [insert_buffer -buffer_cell [lindex $sram_tap_cells 0] -load_pins [get_pins $tap/A] \
     -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
