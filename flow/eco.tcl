@@ -506,13 +506,14 @@ global_connect
 set violations [route_in_detail]
 
 # Repair antennas
-for {set round 0} {$round < 3} {incr round} {
-  set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
-  note "Antenna violations: $antennas nets"
-  if {!$antennas} break
+set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
+note "Antenna violations: $antennas nets"
+for {set round 0} {$antennas && $round < 3} {incr round} {
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 20
   global_connect
   set violations [route_in_detail]
+  set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
+  note "Antenna violations after repair $round: $antennas nets"
 }
 if {$violations} {
   utl::error FLW 45 "$violations router violations are left, see $report_dir/8_eco_route_drc.rpt"
