@@ -58,19 +58,25 @@ $(STAMPS)/7_final: $(BUILD)/6_2_detail_route.odb FORCE
 $(BUILD)/7_final.gds: $(STAMPS)/7_final
 	$(call run,7_final,$(BACKEND_ENV) openroad -no_init -exit flow/finish.tcl)
 
-# Scripted ECO on the routed database, which writes the final database, netlist, SPEFs and GDS
-# A trial ECO may start elsewhere: make final FINISHED_DB=path FINISHED_SPEF=prefix BUILD=folder
-# The parasitics of each corner are read from PREFIX_CORNER.spef.
-FINISHED_DB ?= $(BUILD)/7_final.odb
-FINISHED_SPEF ?= $(BUILD)/7_final
+# Scripted ECO on the routed database, in two rounds
+# The second round repairs what the first round's routing pushed over a limit, and writes
+# the final database, netlist, SPEFs and GDS.
+ECO_TCL := $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py flow/layout_image.py
 final: $(BUILD)/final.gds
 
-$(STAMPS)/8_eco: $(BUILD)/7_final.gds FORCE
-	$(call stamp,$(FINISHED_DB) $(foreach corner,$(CORNERS),$(FINISHED_SPEF)_$(corner).spef) \
-	  constraints/$(TOP)_func.sdc $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py)
+$(STAMPS)/8_1_eco: $(BUILD)/7_final.gds FORCE
+	$(call stamp,$(BUILD)/7_final.odb $(foreach corner,$(CORNERS),$(BUILD)/7_final_$(corner).spef) \
+	  constraints/$(TOP)_func.sdc $(ECO_TCL))
 
-$(BUILD)/final.gds: $(STAMPS)/8_eco
-	$(call run,8_eco,$(BACKEND_ENV) FINAL_DB=$(FINISHED_DB) FINAL_SPEF=$(FINISHED_SPEF) openroad -no_init -exit flow/eco.tcl)
+$(BUILD)/8_1_eco.gds: $(STAMPS)/8_1_eco
+	$(call run,8_1_eco,$(BACKEND_ENV) ECO_ROUND=1 openroad -no_init -exit flow/eco.tcl)
+
+$(STAMPS)/8_2_eco: $(BUILD)/8_1_eco.gds FORCE
+	$(call stamp,$(BUILD)/8_1_eco.odb $(foreach corner,$(CORNERS),$(BUILD)/8_1_eco_$(corner).spef) \
+	  constraints/$(TOP)_func.sdc $(ECO_TCL))
+
+$(BUILD)/final.gds: $(STAMPS)/8_2_eco
+	$(call run,8_2_eco,$(BACKEND_ENV) ECO_ROUND=2 ECO_OUTPUT=final openroad -no_init -exit flow/eco.tcl)
 
 # Hand-off views, with each corner's timing model in a session of its own
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)

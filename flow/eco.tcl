@@ -1,17 +1,15 @@
-# Scripted ECO on the routed database
+# Scripted ECO round on the routed database
 
 source flow/backend.tcl
-begin_stage 8_eco
 
-# Choose the input database and SPEFs
-set final_db $build_dir/7_final.odb
-if {[info exists ::env(FINAL_DB)]} {
-  set final_db $::env(FINAL_DB)
-}
-set final_spef $build_dir/7_final
-if {[info exists ::env(FINAL_SPEF)]} {
-  set final_spef $::env(FINAL_SPEF)
-}
+# Choose the round, its input database and SPEFs, and its output
+# The first round reads the routed database and the second reads the first round's.
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set eco_stage 8_${eco_round}_eco
+begin_stage $eco_stage
+set final_db [expr {$eco_round == 1 ? "$build_dir/7_final.odb" : "$build_dir/8_[expr {$eco_round - 1}]_eco.odb"}]
+set final_spef [file rootname $final_db]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : $eco_stage}]
 
 read_views
 read_db $final_db
@@ -238,9 +236,9 @@ proc changed_cells {} {
 # Measure the routed length of the spine nets, in um
 proc spine_lengths {} {
   set names [lmap net [$::block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
-  report_wire_length -net $names -detailed_route -file $::report_dir/8_eco_spine_lengths.txt
+  report_wire_length -net $names -detailed_route -file $::report_dir/${::eco_stage}_spine_lengths.txt
   set lengths {}
-  foreach line [split [read_text $::report_dir/8_eco_spine_lengths.txt] \n] {
+  foreach line [split [read_text $::report_dir/${::eco_stage}_spine_lengths.txt] \n] {
     if {[regexp {^drt: (\S+) (\S+)} $line -> name length]} {
       dict set lengths $name $length
     }
@@ -254,7 +252,7 @@ proc spine_lengths {} {
 # comes out 20 um or more shorter than in the input, so its wires are destroyed and routed
 # again. Reworked ends alone change a spine net by a few um.
 proc route_in_detail {} {
-  set drc $::report_dir/8_eco_route_drc.rpt
+  set drc $::report_dir/${::eco_stage}_route_drc.rpt
   for {set round 0} {$round < 3} {incr round} {
     detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
     set violations [count_route_violations $drc]
@@ -297,7 +295,7 @@ note [format "Electrical margin %.0f%%, smallest limits %.3f pF and %.3f ns" [ex
 note "Before the ECO, extracted:"
 report_corner_slack
 report_clock_insertion
-set before [eco_figures $report_dir/8_eco_electrical_before.txt]
+set before [eco_figures $report_dir/${eco_stage}_electrical_before.txt]
 
 # Record the spine lengths
 set spine_before [spine_lengths]
@@ -408,7 +406,7 @@ repair_design -cap_margin 5 -slew_margin 5
 set buffered_outputs {}
 for {set round 0} {$round < 3} {incr round} {
   set drivers {}
-  foreach {kind name} [electrical_violators $report_dir/8_eco_electrical_repair.txt] {
+  foreach {kind name} [electrical_violators $report_dir/${eco_stage}_electrical_repair.txt] {
     set iterm [db_pin $name]
     if {$kind eq "capacitance" || [$iterm isOutputSignal]} {
       dict set drivers [$iterm getInst] $iterm
@@ -501,28 +499,28 @@ dict for {name net} $touched {
 note "Nets touched: [dict size $touched], wires destroyed: $destroyed"
 
 # Route the touched nets
-route_globally -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt -verbose
+route_globally -end_incremental -congestion_report_file $report_dir/${eco_stage}_congestion.rpt -verbose
 global_connect
 set violations [route_in_detail]
 
 # Repair antennas
-set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
+set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas.txt]
 note "Antenna violations: $antennas nets"
 for {set round 0} {$antennas && $round < 3} {incr round} {
   repair_antennas $antenna_cell -iterations 1 -ratio_margin 20
   global_connect
   set violations [route_in_detail]
-  set antennas [check_antennas -report_file $report_dir/8_eco_antennas.txt]
+  set antennas [check_antennas -report_file $report_dir/${eco_stage}_antennas.txt]
   note "Antenna violations after repair $round: $antennas nets"
 }
 if {$violations} {
-  utl::error FLW 45 "$violations router violations are left, see $report_dir/8_eco_route_drc.rpt"
+  utl::error FLW 45 "$violations router violations are left, see $report_dir/${eco_stage}_route_drc.rpt"
 }
 foreach {name length} [spine_lengths] {
   note [format "Spine net %-24s %8.1f um, %8.1f um before" $name $length [dict get $spine_before $name]]
 }
 if {$antennas} {
-  utl::error FLW 49 "$antennas nets break the antenna rule after three repairs, see $report_dir/8_eco_antennas.txt"
+  utl::error FLW 49 "$antennas nets break the antenna rule after three repairs, see $report_dir/${eco_stage}_antennas.txt"
 }
 
 # Fill and check supplies
@@ -534,19 +532,19 @@ check_supplies
 
 # Write the database, DEF and netlist
 # These go out before extraction, which drops the router's patches.
-write_db $build_dir/final.odb
-write_def $build_dir/final.def
-write_verilog -remove_cells $fill_cells $build_dir/final.v
-note "Written: $build_dir/final.odb, final.def, final.v"
+write_db $build_dir/$eco_output.odb
+write_def $build_dir/$eco_output.def
+write_verilog -remove_cells $fill_cells $build_dir/$eco_output.v
+note "Written: $build_dir/$eco_output.odb, $eco_output.def, $eco_output.v"
 
 # Extract and time the result
-extract_corner_spefs $build_dir/final
+extract_corner_spefs $build_dir/$eco_output
 note "After the ECO, extracted:"
 report_corner_slack
 report_clock_insertion
 report_hold_buffers
 report_setup_timing
-set after [eco_figures $report_dir/8_eco_electrical_after.txt]
+set after [eco_figures $report_dir/${eco_stage}_electrical_after.txt]
 
 # Tabulate the figures and cells
 note [format "%-30s %10s %10s" "Figure (ns, or pins)" before after]
@@ -568,14 +566,14 @@ note [format "Cells resized: %d, moved: %d, removed: %d" [llength [dict get $cha
   [llength [dict get $changes moved]] [dict get $changes removed]]
 
 # Draw the routed layout
-save_stage_image $report_dir/8_eco.png
+save_stage_image $report_dir/$eco_stage.png
 
 # Stream the GDS
 set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
 foreach name $macro_names {
   lappend gds_files $sram_dir/gds/$name.gds
 }
-if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/final.def $build_dir/final.gds --top $top \
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/$eco_output.def $build_dir/$eco_output.gds --top $top \
   --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
   utl::error FLW 47 "the GDS was not written: $message"
 }
