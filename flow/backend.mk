@@ -59,8 +59,8 @@ $(BUILD)/7_final.gds: $(STAMPS)/7_final
 	$(call run,7_final,$(BACKEND_ENV) openroad -no_init -exit flow/finish.tcl)
 
 # Scripted ECO on the routed database, in two rounds
-# The second round repairs what the first round's routing pushed over a limit, and writes
-# the final database, netlist, SPEFs and GDS.
+# The second round repairs what the first round's routing pushed over a limit. A last stage
+# routes any open net again and writes the final database, netlist, SPEFs and GDS.
 ECO_TCL := $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py flow/layout_image.py
 final: $(BUILD)/final.gds
 
@@ -75,8 +75,16 @@ $(STAMPS)/8_2_eco: $(BUILD)/8_1_eco.gds FORCE
 	$(call stamp,$(BUILD)/8_1_eco.odb $(foreach corner,$(CORNERS),$(BUILD)/8_1_eco_$(corner).spef) \
 	  constraints/$(TOP)_func.sdc $(ECO_TCL))
 
-$(BUILD)/final.gds: $(STAMPS)/8_2_eco
-	$(call run,8_2_eco,$(BACKEND_ENV) ECO_ROUND=2 ECO_OUTPUT=final openroad -no_init -exit flow/eco.tcl)
+$(BUILD)/8_2_eco.gds: $(STAMPS)/8_2_eco
+	$(call run,8_2_eco,$(BACKEND_ENV) ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl)
+
+# Route again every net that the ECO's extraction finds open, and write the final database
+$(STAMPS)/8_3_opens: $(BUILD)/8_2_eco.gds FORCE
+	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco_typ.spef constraints/$(TOP)_func.sdc \
+	  $(BACKEND_TCL) flow/opens.tcl flow/stream_gds.py flow/layout_image.py)
+
+$(BUILD)/final.gds: $(STAMPS)/8_3_opens
+	$(call run,8_3_opens,$(BACKEND_ENV) openroad -no_init -exit flow/opens.tcl)
 
 # Hand-off views, with each corner's timing model in a session of its own
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)

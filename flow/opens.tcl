@@ -1,0 +1,101 @@
+# Open nets after the ECO
+
+source flow/backend.tcl
+begin_stage 8_3_opens
+
+read_views
+read_db $build_dir/8_2_eco.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_parasitics
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# List the nets whose extraction does not reach every load
+# The router's incremental passes can leave a spine net with a gap and no violation, which
+# only the extracted network shows.
+proc open_nets {spef name} {
+  read_spef -name $name -corner typ $spef
+  set report $::report_dir/8_3_opens_$name.txt
+  report_parasitic_annotation -name $name -report_unannotated > $report
+  set nets {}
+  set inside 0
+  foreach line [split [read_text $report] \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
+      set inside 1
+    } elseif {[regexp {^Found } $line]} {
+      set inside 0
+    } elseif {$inside && [regexp {^ (\S+)$} $line -> driver]} {
+      set pin [get_pins -quiet $driver]
+      if {[llength $pin] != 1} {
+        utl::error FLW 54 "driver $driver in $report matches [llength $pin] pins"
+      }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Route the open nets again
+set opens [open_nets $build_dir/8_2_eco_typ.spef eco]
+note "Open nets in the ECO's extraction: [llength $opens] [join $opens {, }]"
+if {[llength $opens]} {
+  remove_fillers
+  set_route_adjustments
+  global_route -start_incremental
+  foreach name $opens {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  route_globally -end_incremental -congestion_report_file $report_dir/8_3_opens_congestion.rpt -verbose
+  set drc $report_dir/8_3_opens_route_drc.rpt
+  detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+  set violations [count_route_violations $drc]
+  note "Router violations: $violations"
+  if {$violations} {
+    utl::error FLW 55 "$violations router violations are left, see $drc"
+  }
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  check_supplies
+}
+set antennas [check_antennas -report_file $report_dir/8_3_opens_antennas.txt]
+note "Antenna violations: $antennas nets"
+if {$antennas} {
+  utl::error FLW 56 "$antennas nets break the antenna rule, see $report_dir/8_3_opens_antennas.txt"
+}
+
+# Write the final database, DEF and netlist before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# Extract and stop on any net still open
+extract_corner_spefs $build_dir/final
+set opens [open_nets $build_dir/final_typ.spef final]
+if {[llength $opens]} {
+  utl::error FLW 57 "[llength $opens] nets are still open: [join $opens {, }]"
+}
+note "Open nets in the final extraction: 0"
+note "Final, extracted:"
+report_corner_slack
+report_clock_insertion
+report_hold_buffers
+report_setup_timing
+
+# Draw the layout and stream the GDS
+save_stage_image $report_dir/8_3_opens.png
+set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
+foreach name $macro_names {
+  lappend gds_files $sram_dir/gds/$name.gds
+}
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/final.def $build_dir/final.gds --top $top \
+  --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
+  utl::error FLW 47 "the GDS was not written: $message"
+}
+note [lindex [split [string trim $message] \n] end]
+
+end_stage
