@@ -52,15 +52,23 @@ if {[llength $opens]} {
   route_globally -end_incremental -congestion_report_file $report_dir/8_3_opens_congestion.rpt -verbose
   set drc $report_dir/8_3_opens_route_drc.rpt
   detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
-  set violations [count_route_violations $drc]
-  note "Router violations: $violations"
-  if {$violations} {
-    utl::error FLW 55 "$violations router violations are left, see $drc"
+  set antennas [check_antennas -report_file $report_dir/8_3_opens_antennas.txt]
+  note "Router violations: [count_route_violations $drc], antenna violations: $antennas nets"
+  for {set round 0} {$antennas && $round < 3} {incr round} {
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+    set antennas [check_antennas -report_file $report_dir/8_3_opens_antennas.txt]
+    note "Router violations: [count_route_violations $drc], antenna violations after repair $round: $antennas nets"
   }
   filler_placement $fill_cells
   global_connect
   check_placement -verbose
   check_supplies
+}
+set violations [expr {[llength $opens] ? [count_route_violations $drc] : 0}]
+if {$violations} {
+  utl::error FLW 55 "$violations router violations are left, see $drc"
 }
 set antennas [check_antennas -report_file $report_dir/8_3_opens_antennas.txt]
 note "Antenna violations: $antennas nets"
