@@ -1,4 +1,4 @@
-# Open nets after the ECO
+# Open nets and SRAM outputs after the ECO
 
 source flow/backend.tcl
 begin_stage 8_3_opens
@@ -36,14 +36,71 @@ proc open_nets {spef name} {
   return [lsort -unique $nets]
 }
 
-# Route the open nets again
+# Find the open nets
 set opens [open_nets $build_dir/8_2_eco_typ.spef eco]
 note "Open nets in the ECO's extraction: [llength $opens] [join $opens {, }]"
-if {[llength $opens]} {
+
+# Find the SRAM outputs within 10% of their capacitance limit
+# The ECO buffers one output of each SRAM a round, so a second output of the same macro can
+# stay over its limit.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_2_eco_$corner.spef
+}
+set sram_output_limit 0.064
+set_max_capacitance [expr {0.9 * $sram_output_limit}] [current_design]
+report_check_types -max_capacitance -violators > $report_dir/8_3_opens_sram_outputs.txt
+set_max_capacitance 1000 [current_design]
+set sram_outputs {}
+foreach line [split [read_text $report_dir/8_3_opens_sram_outputs.txt] \n] {
+  if {[regexp {^(\S+/[AB]_DOUT\[\d+\])\s} $line -> name]} {
+    lappend sram_outputs $name
+  }
+}
+note "SRAM outputs within 10% of $sram_output_limit pF: [llength $sram_outputs] [join $sram_outputs {, }]"
+
+# Buffer each such output beside its pin
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] 1
+}
+set touched $opens
+set dbu [$block getDbUnitsPerMicron]
+foreach name $sram_outputs {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name final_sram_buffer -net_name final_sram_buffer_out]
+  set buffer [$block findInst [get_full_name $buffer]]
+  foreach terminal {A X} {
+    lappend touched [[[$buffer findITerm $terminal] getNet] getName]
+  }
+}
+if {[llength $sram_outputs]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  remove_fillers
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route the open and buffered nets again
+set touched [lsort -unique $touched]
+note "Nets to route again: [llength $touched]"
+if {[llength $touched]} {
   remove_fillers
   set_route_adjustments
   global_route -start_incremental
-  foreach name $opens {
+  foreach name $touched {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
@@ -66,7 +123,7 @@ if {[llength $opens]} {
   check_placement -verbose
   check_supplies
 }
-set violations [expr {[llength $opens] ? [count_route_violations $drc] : 0}]
+set violations [expr {[llength $touched] ? [count_route_violations $drc] : 0}]
 if {$violations} {
   utl::error FLW 55 "$violations router violations are left, see $drc"
 }
@@ -88,6 +145,8 @@ if {[llength $opens]} {
   utl::error FLW 57 "[llength $opens] nets are still open: [join $opens {, }]"
 }
 note "Open nets in the final extraction: 0"
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_3_opens_electrical.txt
+note "Electrical violations, antenna diodes counted as loads: [regexp -all {\(VIOLATED\)} [read_text $report_dir/8_3_opens_electrical.txt]]"
 note "Final, extracted:"
 report_corner_slack
 report_clock_insertion
