@@ -58,9 +58,10 @@ $(STAMPS)/7_final: $(BUILD)/6_2_detail_route.odb FORCE
 $(BUILD)/7_final.gds: $(STAMPS)/7_final
 	$(call run,7_final,$(BACKEND_ENV) openroad -no_init -exit flow/finish.tcl)
 
-# Scripted ECO on the routed database, in two rounds
-# The second round repairs what the first round's routing pushed over a limit. A last stage
-# routes any open net again and writes the final database, netlist, SPEFs and GDS.
+# Scripted ECO on the routed database, then a last repair
+# The repair stage routes again every net that the ECO left open, upsizes the drivers that
+# the ECO's rerouting pushed over their capacitance limit, buffers SRAM outputs near their
+# limit, and writes the final database, netlist, SPEFs and GDS.
 ECO_TCL := $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py flow/layout_image.py
 final: $(BUILD)/final.gds
 
@@ -71,20 +72,13 @@ $(STAMPS)/8_1_eco: $(BUILD)/7_final.gds FORCE
 $(BUILD)/8_1_eco.gds: $(STAMPS)/8_1_eco
 	$(call run,8_1_eco,$(BACKEND_ENV) ECO_ROUND=1 openroad -no_init -exit flow/eco.tcl)
 
-$(STAMPS)/8_2_eco: $(BUILD)/8_1_eco.gds FORCE
+$(STAMPS)/8_2_repair: $(BUILD)/8_1_eco.gds FORCE
 	$(call stamp,$(BUILD)/8_1_eco.odb $(foreach corner,$(CORNERS),$(BUILD)/8_1_eco_$(corner).spef) \
-	  constraints/$(TOP)_func.sdc $(ECO_TCL))
+	  constraints/$(TOP)_func.sdc $(BACKEND_TCL) flow/repair.tcl flow/open_nets.tcl flow/stream_gds.py \
+	  flow/layout_image.py)
 
-$(BUILD)/8_2_eco.gds: $(STAMPS)/8_2_eco
-	$(call run,8_2_eco,$(BACKEND_ENV) ECO_ROUND=2 openroad -no_init -exit flow/eco.tcl)
-
-# Route again every net that the ECO's extraction finds open, and write the final database
-$(STAMPS)/8_3_opens: $(BUILD)/8_2_eco.gds FORCE
-	$(call stamp,$(BUILD)/8_2_eco.odb $(BUILD)/8_2_eco_typ.spef constraints/$(TOP)_func.sdc \
-	  $(BACKEND_TCL) flow/opens.tcl flow/stream_gds.py flow/layout_image.py)
-
-$(BUILD)/final.gds: $(STAMPS)/8_3_opens
-	$(call run,8_3_opens,$(BACKEND_ENV) openroad -no_init -exit flow/opens.tcl)
+$(BUILD)/final.gds: $(STAMPS)/8_2_repair
+	$(call run,8_2_repair,$(BACKEND_ENV) openroad -no_init -exit flow/repair.tcl)
 
 # Hand-off views, with each corner's timing model in a session of its own
 views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)

@@ -1,0 +1,185 @@
+# Last repairs after the ECO: open nets, capacitance and SRAM outputs
+
+source flow/backend.tcl
+begin_stage 8_2_repair
+
+read_views
+read_db $build_dir/8_1_eco.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_wire_parasitics
+set_propagated_clock [all_clocks]
+set block [ord::get_db_block]
+
+# List the open nets of a database in a session of its own
+# The router's incremental passes can leave a spine net with a gap and no violation, which
+# only the extracted network shows. Extraction drops the router's patches, so the database
+# under work is written and extracted by another OpenROAD run.
+proc open_nets {database} {
+  set output $::report_dir/[file rootname [file tail $database]]_open_nets.txt
+  if {[catch {exec env OPEN_NETS_DB=$database OPEN_NETS_OUT=$output \
+    openroad -no_init -exit flow/open_nets.tcl >$::report_dir/8_2_repair_check.log 2>@1} message]} {
+    utl::error FLW 58 "the open net check of $database failed: $message"
+  }
+  return [split [string trim [read_text $output]] \n]
+}
+
+# Find the open nets
+set touched [open_nets $build_dir/8_1_eco.odb]
+note "Open nets in the ECO's database: [llength $touched] [join $touched {, }]"
+
+# Find the SRAM outputs within 10% of their capacitance limit
+# The ECO buffers one output of each SRAM a round, so a second output of the same macro can
+# stay over its limit.
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_1_eco_$corner.spef
+}
+set sram_output_limit 0.064
+set_max_capacitance [expr {0.9 * $sram_output_limit}] [current_design]
+report_check_types -max_capacitance -violators > $report_dir/8_2_repair_sram_outputs.txt
+set_max_capacitance 1000 [current_design]
+set sram_outputs {}
+foreach line [split [read_text $report_dir/8_2_repair_sram_outputs.txt] \n] {
+  if {[regexp {^(\S+/[AB]_DOUT\[\d+\])\s} $line -> name]} {
+    lappend sram_outputs $name
+  }
+}
+note "SRAM outputs within 10% of $sram_output_limit pF: [llength $sram_outputs] [join $sram_outputs {, }]"
+
+# Upsize the drivers over their capacitance limit
+# Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit.
+set drivers {}
+report_check_types -max_capacitance -violators > $report_dir/8_2_repair_capacitance.txt
+foreach line [split [read_text $report_dir/8_2_repair_capacitance.txt] \n] {
+  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
+    lappend drivers [[sta::sta_to_db_pin [get_pins $name]] getInst]
+  }
+}
+set resized {}
+foreach inst [lsort -unique $drivers] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(.*_)(\d+)$} $master -> base size]} continue
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && "$base$larger" ni $dont_use_cells && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
+      replace_cell [$inst getName] $base$larger
+      lappend resized $inst
+      note "Upsized [$inst getName] from $master to $base$larger"
+      break
+    }
+  }
+}
+
+# Buffer each SRAM output beside its pin
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] 1
+}
+set dbu [$block getDbUnitsPerMicron]
+foreach name $sram_outputs {
+  set pin [get_pins $name]
+  set iterm [sta::sta_to_db_pin $pin]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -net [get_nets -of_objects $pin] \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name final_sram_buffer -net_name final_sram_buffer_out]
+  set buffer [$block findInst [get_full_name $buffer]]
+  foreach terminal {A X} {
+    lappend touched [[[$buffer findITerm $terminal] getNet] getName]
+  }
+}
+foreach inst $resized {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+      lappend touched [[$iterm getNet] getName]
+    }
+  }
+}
+if {[llength $sram_outputs] || [llength $resized]} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_insts [$inst getName]] && $inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  remove_fillers
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Route the open and buffered nets again, until no net is open
+set drc $report_dir/8_2_repair_route_drc.rpt
+for {set round 0} {[llength $touched] && $round < 3} {incr round} {
+  note "Round $round, nets to route again: [join [lsort -unique $touched] {, }]"
+  remove_fillers
+  set_route_adjustments
+  global_route -start_incremental
+  foreach name [lsort -unique $touched] {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  route_globally -end_incremental -congestion_report_file $report_dir/8_2_repair_congestion.rpt -verbose
+  detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+  set antennas [check_antennas -report_file $report_dir/8_2_repair_antennas.txt]
+  note "Router violations: [count_route_violations $drc], antenna violations: $antennas nets"
+  for {set repair 0} {$antennas && $repair < 3} {incr repair} {
+    repair_antennas $antenna_cell -iterations 1 -ratio_margin 20
+    global_connect
+    detailed_route -output_drc $drc -drc_report_iter_step 5 -verbose 1
+    set antennas [check_antennas -report_file $report_dir/8_2_repair_antennas.txt]
+    note "Router violations: [count_route_violations $drc], antenna violations after repair $repair: $antennas nets"
+  }
+  filler_placement $fill_cells
+  global_connect
+  write_db $build_dir/8_2_repair_check.odb
+  set touched [open_nets $build_dir/8_2_repair_check.odb]
+  note "Open nets after round $round: [llength $touched] [join $touched {, }]"
+}
+if {[llength $touched]} {
+  utl::error FLW 57 "[llength $touched] nets are still open: [join $touched {, }]"
+}
+file delete -force $build_dir/8_2_repair_check.odb
+check_placement -verbose
+check_supplies
+if {[file exists $drc] && [count_route_violations $drc]} {
+  utl::error FLW 55 "[count_route_violations $drc] router violations are left, see $drc"
+}
+set antennas [check_antennas -report_file $report_dir/8_2_repair_antennas.txt]
+note "Antenna violations: $antennas nets"
+if {$antennas} {
+  utl::error FLW 56 "$antennas nets break the antenna rule, see $report_dir/8_2_repair_antennas.txt"
+}
+
+# Write the final database, DEF and netlist before extraction, which drops the router's patches
+write_db $build_dir/final.odb
+write_def $build_dir/final.def
+write_verilog -remove_cells $fill_cells $build_dir/final.v
+
+# Extract, and time and count what is left
+extract_corner_spefs $build_dir/final
+note "Final, extracted:"
+report_corner_slack
+report_clock_insertion
+report_hold_buffers
+report_setup_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/8_2_repair_electrical.txt
+note "Electrical violations, antenna diodes counted as loads: [regexp -all {\(VIOLATED\)} [read_text $report_dir/8_2_repair_electrical.txt]]"
+
+# Draw the layout and stream the GDS
+save_stage_image $report_dir/8_2_repair.png
+set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
+foreach name $macro_names {
+  lappend gds_files $sram_dir/gds/$name.gds
+}
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $build_dir/final.def $build_dir/final.gds --top $top \
+  --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
+  utl::error FLW 47 "the GDS was not written: $message"
+}
+note [lindex [split [string trim $message] \n] end]
+
+end_stage

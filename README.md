@@ -59,7 +59,7 @@ sign-off and is not part of this repository.
 | `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the flow through global and detailed placement, `signoff run --early` on the placed database, and the floorplan target check on it and on a damaged copy |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | The flow stages to placement; each writes `build/gilia_acq/N_stage.odb` and a report under `build/gilia_acq/reports/` |
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | Clock spine and tree, timing repair, routing, fill and extraction of the routed database (`7_final.*`) |
-| `make final`, `make views` | The scripted ECO on the routed database in two rounds, the second of which writes the final database, netlist, SPEFs and GDS (`final.*`), and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
+| `make final`, `make views` | The scripted ECO on the routed database and a last repair of open nets and capacitance, which writes the final database, netlist, SPEFs and GDS (`final.*`), and the hand-off views (LEF, Liberty at three corners, netlist, SPEF, SDC) |
 | `make signoff` | Rebuilds everything from a clean checkout to GDS and views, then runs `signoff` and every own check (`scripts/signoff_all.sh`); it takes hours, and `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv` |
 | `make checks`, `make check-faults` | The own checks, and each of them on its bad input |
 | `python3 tests/gen_cases.py` | Regenerates the bench's cases in `tests/cases/` with the reference model |
