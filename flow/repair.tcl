@@ -95,6 +95,7 @@ foreach inst $resized {
   }
 }
 if {[llength $sram_outputs] || [llength $resized]} {
+  remove_fillers
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $before_insts [$inst getName]] && $inst ni $resized && [$inst getPlacementStatus] eq "PLACED"} {
@@ -102,7 +103,6 @@ if {[llength $sram_outputs] || [llength $resized]} {
       lappend locked $inst
     }
   }
-  remove_fillers
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
