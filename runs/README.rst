@@ -84,3 +84,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 router markers; not signed off
      - not measured
      - :doc:`eco-1`
+   * - route-2
+     - second pass from the frozen RTL, through detailed route
+     - +0.495 (own extraction)
+     - 0.000
+     - -0.006 fast (one chain output)
+     - 0
+     - 0 router markers
+     - 1,037,804
+     - :doc:`route-2`
