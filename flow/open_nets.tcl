@@ -21,25 +21,52 @@ read_spef -name check -corner typ $spef
 file delete $spef
 report_parasitic_annotation -name check -report_unannotated > [file rootname $output].rpt
 
+# Find a driver's net
+proc driver_net {driver} {
+  set port [[ord::get_db_block] findBTerm $driver]
+  if {$port ne "NULL"} {
+    return [$port getNet]
+  }
+  set pin [get_pins -quiet $driver]
+  if {[llength $pin] != 1} {
+    utl::error FLW 54 "driver $driver matches [llength $pin] pins"
+  }
+  return [[sta::sta_to_db_pin $pin] getNet]
+}
+
+# Tell whether a net has a load, an input pin or an output port
+proc has_load {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Write the open nets, one a line
+# A partially annotated driver has loads that its network misses, and an unannotated driver
+# with loads has no wire at all.
 set nets {}
-set inside 0
+set section {}
 foreach line [split [read_text [file rootname $output].rpt] \n] {
-  if {[regexp {^Found (\d+) partially unannotated drivers} $line]} {
-    set inside 1
+  if {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+    set section partial
+  } elseif {[regexp {^Found \d+ unannotated drivers} $line]} {
+    set section unannotated
   } elseif {[regexp {^Found } $line]} {
-    set inside 0
-  } elseif {$inside && [regexp {^ (\S+)$} $line -> driver]} {
-    set port [[ord::get_db_block] findBTerm $driver]
-    if {$port ne "NULL"} {
-      lappend nets [[$port getNet] getName]
-      continue
+    set section {}
+  } elseif {$section ne "" && [regexp {^ (\S+)$} $line -> driver]} {
+    set net [driver_net $driver]
+    if {$net eq "NULL"} continue
+    if {$section eq "partial" || [has_load $net]} {
+      lappend nets [$net getName]
     }
-    set pin [get_pins -quiet $driver]
-    if {[llength $pin] != 1} {
-      utl::error FLW 54 "driver $driver matches [llength $pin] pins"
-    }
-    lappend nets [[[sta::sta_to_db_pin $pin] getNet] getName]
   }
 }
 set handle [open $output w]

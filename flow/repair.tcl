@@ -46,6 +46,12 @@ foreach line [split [read_text $report_dir/8_2_repair_sram_outputs.txt] \n] {
 }
 note "SRAM outputs within 10% of $sram_output_limit pF: [llength $sram_outputs] [join $sram_outputs {, }]"
 
+# Start the incremental route ahead of every edit, so that it routes the new nets too
+remove_fillers
+set_route_adjustments
+global_route -start_incremental
+set incremental 1
+
 # Upsize the drivers over their capacitance limit
 # Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit.
 set drivers {}
@@ -114,9 +120,12 @@ if {[llength $sram_outputs] || [llength $resized]} {
 set drc $report_dir/8_2_repair_route_drc.rpt
 for {set round 0} {[llength $touched] && $round < 3} {incr round} {
   note "Round $round, nets to route again: [join [lsort -unique $touched] {, }]"
-  remove_fillers
-  set_route_adjustments
-  global_route -start_incremental
+  if {!$incremental} {
+    remove_fillers
+    set_route_adjustments
+    global_route -start_incremental
+  }
+  set incremental 0
   foreach name [lsort -unique $touched] {
     set wire [[$block findNet $name] getWire]
     if {$wire ne "NULL"} {
@@ -142,6 +151,11 @@ for {set round 0} {[llength $touched] && $round < 3} {incr round} {
 }
 if {[llength $touched]} {
   utl::error FLW 57 "[llength $touched] nets are still open: [join $touched {, }]"
+}
+if {$incremental} {
+  route_globally -end_incremental -congestion_report_file $report_dir/8_2_repair_congestion.rpt -verbose
+  filler_placement $fill_cells
+  global_connect
 }
 file delete -force $build_dir/8_2_repair_check.odb
 check_placement -verbose
