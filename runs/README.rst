@@ -93,3 +93,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 router markers
      - 1,037,804
      - :doc:`route-2`
+   * - final-2
+     - ECO and last repair on route-2, GDS
+     - +0.455 (own extraction)
+     - 0.000
+     - +0.023 fast
+     - 0
+     - 0 router markers, 0 open nets
+     - 1,038,339
+     - :doc:`final-2`

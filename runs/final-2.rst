@@ -3,7 +3,7 @@ final-2: ECO and last repair on route-2
 
 ``make final`` on route-2: the scripted ECO (``flow/eco.tcl``, stage 8_1_eco,
 60 min with other runs beside it) and the repair stage (``flow/repair.tcl``,
-stage 8_2_repair, 37 min). Figures are the flow's own extraction. The design
+stage 8_2_repair, 42 min). Figures are the flow's own extraction. The design
 under sign-off (signoff-2) is this run's ``final.odb`` and ``final.gds``.
 
 The ECO delayed four chain outputs to at least 0.12 ns of fast-corner hold,
@@ -48,6 +48,13 @@ other spine nets. The second round closed them. The three electrical
 violations that remain are fanouts of 9 where one load is an antenna diode,
 which sign-off does not count.
 
+The first version of the stage created the SRAM output buffers before it
+started the incremental global route, so their new nets got no guides and
+stayed unrouted, again without a router violation. Sign-off's parasitics check
+found them on that version's output (its run was stopped there). The stage now
+starts the incremental route ahead of every edit, and its open net check also
+lists drivers that have loads and no extracted network.
+
 =================================  =========  ==========  ===========
 Figure (ns, or pins)               route-2    After ECO   After repair
 =================================  =========  ==========  ===========
@@ -58,7 +65,7 @@ Chain output hold, fast            -0.006     +0.126
 Capacitance violations             42         4           0
 Slew violations                    16         0           0
 Clock insertion, slow              2.520      2.482       2.506
-Clock skew, slow                   0.501      0.498       0.497
+Clock skew, slow                   0.501      0.498       0.500
 SRAM lead on the register mean     0.283      0.276       0.280
 Hold buffers (share of cell area)  2.74%      2.76%       2.76%
 Open nets                          not run    1           0

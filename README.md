@@ -36,7 +36,7 @@ figures (final-2) are its extraction at the slow corner with 5% derates.
 | Chain latency | fixed, at most 3 cycles | 2 cycles for every bit | bench-1 |
 | Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3 | route-1 |
 | Clock insertion | at most 2.7 ns | 2.506 ns | final-2 |
-| Clock skew | at most 0.6 ns | 0.497 ns over registers and SRAM clock pins | final-2 |
+| Clock skew | at most 0.6 ns | 0.500 ns over registers and SRAM clock pins | final-2 |
 | SRAM clock pins ahead of the register mean | about 0.3 ns | 0.280 ns | final-2 |
 | Hold buffers | under 8% of cell area | 2.76% (0.54% at memory inputs) | final-2 |
 | Hold across two abutted instances, fast corner | 0 ns | +0.105 ns | final-2 |
