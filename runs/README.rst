@@ -102,3 +102,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 router markers, 0 open nets
      - 1,038,339
      - :doc:`final-2`
+   * - signoff-2
+     - sign-off of final-2
+     - +0.623
+     - 0.000
+     - +0.052 fast
+     - n/a
+     - 0 markers, LVS clean
+     - 1,038,339
+     - :doc:`signoff-2`

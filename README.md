@@ -13,39 +13,41 @@ two cycles.
 
 <img src="runs/final-2_routed.png" width="300" alt="Routed Gilia-ACQ: six accumulator SRAMs in two columns, snapshot SRAMs at the south edge, logic in the main band and the centre channel">
 
-**Status: not signed off.** The second full pass, built from the frozen RTL, is
-routed, repaired by the scripted ECO and a last repair stage, and streamed to GDS
-(runs route-2 and final-2). Its full sign-off run is signoff-2. The `mutants`
-check stays open (25 of 30 caught in the main draw, 26 needed), so the verdict
-can at best be SIGNOFF OPEN. RTL freeze is declared as of the commit that pairs
-the FFT's registers with the netlist. Every open item stands in
-`signoff/pending` with its figure.
+**Status: not signed off (SIGNOFF OPEN).** The second full pass, built from the
+frozen RTL, is routed, repaired by the scripted ECO and a last repair stage, and
+streamed to GDS (runs route-2 and final-2). Its full sign-off run (signoff-2)
+passes 28 checks, DRC and LVS among them, with `mutants` open: 25 of 30 caught in
+the main draw, 26 needed. Every own check passes on the same database. RTL
+freeze is declared as of the commit that pairs the FFT's registers with the
+netlist. The open item stands in `signoff/pending` with its figure.
 
 ## Targets and results
 
-Figures are from the run named beside them (records in `runs/`). The flow's own
-figures (final-2) are its extraction at the slow corner with 5% derates.
+Figures are from the run named beside them (records in `runs/`). Sign-off
+figures are at the slow corner for setup and the fast corner for hold, with 5%
+derates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | 0 ns | +0.455 ns in `func` (flow's extraction) | final-2 |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | +0.023 ns (flow's extraction) | final-2 |
-| Throughput | `offset_cycles` at most 4,100 | 4,093.6 (latency 26 cycles) | bench-1 |
+| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | 0 ns | +0.623 ns in `func`, +21.320 ns in `shift` | signoff-2 |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | +0.052 ns in both modes | signoff-2 |
+| Throughput | `offset_cycles` at most 4,100 | 4,093.6 (latency 26 cycles) | signoff-2 |
 | Cells | about 31,000, ceiling 62,000 | 42,065 synthesized | route-2 |
 | Outline | about 1.3 tall to wide, 56% starting utilization | 1,896.00 x 2,464.56 um core, 1.30, 56% | route-2 |
 | Chain latency | fixed, at most 3 cycles | 2 cycles for every bit | bench-1 |
-| Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3 | route-1 |
-| Clock insertion | at most 2.7 ns | 2.506 ns | final-2 |
-| Clock skew | at most 0.6 ns | 0.500 ns over registers and SRAM clock pins | final-2 |
+| Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3 | signoff-2 |
+| Bit-exact against the model | every report | all 8 bench runs, RTL and both netlists | signoff-2 |
+| Clock insertion | at most 2.7 ns | 2.506 ns | signoff-2 |
+| Clock skew | at most 0.6 ns | 0.500 ns over registers and SRAM clock pins | signoff-2 |
 | SRAM clock pins ahead of the register mean | about 0.3 ns | 0.280 ns | final-2 |
-| Hold buffers | under 8% of cell area | 2.76% (0.54% at memory inputs) | final-2 |
-| Hold across two abutted instances, fast corner | 0 ns | +0.105 ns | final-2 |
-| Timing models against the block's STA | within 2% or 50 ps | 0 of 424 arcs over at each corner | final-2 |
-| Static IR drop | 3% per rail | 0.07% VDD, 0.06% VSS | signoff-1 |
-| DRC, LVS | clean | both clean on route-1 (DRC with the extra rules) | signoff-1 |
-| Power | no limit | 87.4 mW on the workload run | signoff-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | CI |
-| Coverage | 90% lines and branches | passed | CI |
+| Hold buffers | under 8% of cell area | 2.76% (0.54% at memory inputs) | signoff-2 |
+| Hold across two abutted instances, fast corner | 0 ns | +0.105 ns | signoff-2 |
+| Timing models against the block's STA | within 2% or 50 ps | 0 of 424 arcs over at each corner | signoff-2 |
+| Static IR drop | 3% per rail | 0.060% VDD, 0.079% VSS | signoff-2 |
+| DRC, LVS | clean | both clean (SRAMs as black boxes) | signoff-2 |
+| Power | no limit | 88.2 mW on the workload run | signoff-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open), 19 of 20 in control | signoff-2 |
+| Coverage | 90% lines and branches | 100% of lines, 99.5% of branches | signoff-2 |
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -98,3 +100,9 @@ a cache folder; nothing under it is committed.
 - The router's incremental passes can leave a clock spine net open without a
   violation. The repair stage finds such nets by extraction and routes them again
   (run final-2). Their cause in the router was not traced.
+- The floorplan stacks the middle and south accumulator SRAMs without a gap. With
+  the SRAMs' own layouts in the GDS, the kit's deck marks 2,070 Metal2 spacing
+  (M2.b) and 8 N-well (NW.b1) faults along that abutment at y = 1501.04 um in
+  both columns. Sign-off checks the SRAMs as black boxes and passes, but a chip
+  DRC with the macros' contents would see them. A gap between the stacked
+  macros, in `flow/floorplan.tcl`, and a new pass would remove them.
