@@ -79,6 +79,20 @@ flag to its final sums (``u_accumulator.read_done_q_reg`` to
 is inside the snapshot buffer (``u_snapshot.lane_sample[2]_reg`` to
 ``u_snapshot.held_word[12]_reg``). Sign-off's extraction reads setup 0.17 ns
 better than the flow's own at the slow corner (+0.623 against +0.455 ns).
+The launch side of the worst setup path, from
+``build/signoff/gilia_acq/timing/func/slow_1p08V_125C/setup.rpt``::
+
+    Fanout       Cap      Slew     Delay      Time   Description
+                        0.0380    0.0004    2.4502 ^ u_accumulator.read_done_q_reg/CLK (sg13g2_sdfrbpq_1)
+         6  169.5723    1.0691    1.0629    3.5131 ^ u_accumulator.read_done_q_reg/Q (sg13g2_sdfrbpq_1)
+         8  223.4020    1.4065    1.3259    4.8390 ^ fanout14877/X (sg13g2_buf_1)
+         2   66.8821    0.9207    0.8043    7.6511 v _33183_/Y (sg13g2_nand3_1)
+         4  143.9249    0.7391    0.8366    9.2199 v _33189_/Y (sg13g2_nand2_2)
+         8  130.1275    0.4206    0.6584   10.6872 ^ place13328/X (sg13g2_buf_2)
+                        0.1281    0.0004   10.9054 v u_accumulator.final_sum[120]_reg/D (sg13g2_sdfrbpq_1)
+
+The read-done flag fans out through single-drive buffers with slews above
+1 ns. It has 0.6 ns to spare, and a stronger driver there would give more.
 
 The project's own checks in the same run:
 
