@@ -5,6 +5,11 @@ create_clock -name clk -period 10.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Transition limits: a tenth of the 10 ns functional period on data nets, a twentieth on
+# the clock network, tighter than every Liberty limit of the cells (2.507 ns)
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

@@ -5,6 +5,11 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.3 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
+# Transition limits: the functional mode's (a tenth of its 10 ns period on data nets, a
+# twentieth on the clock network), since shift runs the same cells and nets
+set_max_transition 1.0 [current_design]
+set_max_transition -clock_path 0.5 [get_clocks clk]
+
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

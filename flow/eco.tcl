@@ -89,14 +89,41 @@ proc pin_limit {kind name} {
     return inf
   }
   set cell [[$inst getMaster] getName]
-  regsub {\[\d+\]$} [string range $name [expr {$slash + 1}] end] {} pin
+  set term [string range $name [expr {$slash + 1}] end]
+  regsub {\[\d+\]$} $term {} pin
   if {![dict exists $::pin_limits $cell]} {
     utl::error FLW 53 "no Liberty limits for $cell"
   }
   if {[dict exists $::pin_limits $cell $pin $kind]} {
-    return [dict get $::pin_limits $cell $pin $kind]
+    set limit [dict get $::pin_limits $cell $pin $kind]
+  } else {
+    set limit [dict get $::pin_limits $cell {} $kind]
   }
-  return [dict get $::pin_limits $cell {} $kind]
+  # The SDC's transition limits bind where they are tighter: the clock network's on its nets
+  if {$kind eq "slew"} {
+    set limit [expr {min($limit, $::sdc_slew_limits(data))}]
+    set iterm [$inst findITerm $term]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $::clock_nets [[$iterm getNet] getName]]} {
+      set limit [expr {min($limit, $::sdc_slew_limits(clock))}]
+    }
+  }
+  return $limit
+}
+
+# Read the SDC's transition limits, on data and on the clock network
+proc read_sdc_slew_limits {path} {
+  array set found {}
+  foreach line [split [read_text $path] \n] {
+    if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+      set found(data) $value
+    } elseif {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks clk\]} $line -> value]} {
+      set found(clock) $value
+    }
+  }
+  if {![info exists found(data)] || ![info exists found(clock)]} {
+    utl::error FLW 54 "$path sets no data and clock transition limit"
+  }
+  return [array get found]
 }
 
 # List capacitance and slew violators, and pins within the margin of their limit
@@ -106,10 +133,16 @@ proc pin_limit {kind name} {
 proc electrical_violators {report} {
   set margin $::electrical_margin
   set_max_capacitance [expr {(1.0 - $margin) * $::smallest_limits(capacitance)}] [current_design]
-  set_max_transition [expr {(1.0 - $margin) * $::smallest_limits(slew)}] [current_design]
+  set_max_transition [expr {(1.0 - $margin) * min($::smallest_limits(slew), $::sdc_slew_limits(data))}] [current_design]
+  set_max_transition -clock_path [expr {(1.0 - $margin) * $::sdc_slew_limits(clock)}] [get_clocks clk]
   report_check_types -max_slew -max_capacitance -violators > $report
   set_max_capacitance 1000 [current_design]
-  set_max_transition 1000 [current_design]
+  set_max_transition $::sdc_slew_limits(data) [current_design]
+  set_max_transition -clock_path $::sdc_slew_limits(clock) [get_clocks clk]
+  set ::clock_nets {}
+  foreach net [clock_network_nets] {
+    dict set ::clock_nets [$net getName] 1
+  }
   set found {}
   set kind {}
   foreach line [split [read_text $report] \n] {
@@ -290,6 +323,9 @@ dict for {cell pins} $pin_limits {
 }
 note [format "Electrical margin %.0f%%, smallest limits %.3f pF and %.3f ns" [expr {100 * $electrical_margin}] \
   $smallest_limits(capacitance) $smallest_limits(slew)]
+array set sdc_slew_limits [read_sdc_slew_limits $func_sdc]
+note [format "SDC transition limits %.3f ns on data and %.3f ns on the clock network" \
+  $sdc_slew_limits(data) $sdc_slew_limits(clock)]
 
 # Time the input database
 note "Before the ECO, extracted:"

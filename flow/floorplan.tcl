@@ -89,12 +89,25 @@ note [format "C1: accumulator logic %.0f um2, 4/6 of it %.0f um2 at %.0f%% over 
   [expr {$c1_logic / (2 * $accumulator_width * $c1_density)}]]
 note [format "C1: %.2f um of rows + 2 x %.0f um halo = %.2f um" $c1_rows $macro_halo $c1_height]
 
+# Space the stacked accumulator rows apart
+# The south row (N) and the middle row (MX) face each other with the macros' top edges.
+# Read from the macro layout, that edge carries NWell and Metal4 on the boundary itself,
+# Metal2 at 0.03 um and Metal1, Metal3 and Activ at 0.24 um or more inside it. The kit's
+# largest spacing between those shapes is NW.b1, 1.80 um of PWell between NWell regions
+# of different nets; the metal rules (M1.b to M4.b, 0.18 to 0.21 um, and 0.60 um beside
+# wide lines) need less. The gap is that 1.80 um rounded up to one row height, so that the
+# middle row keeps its place on the 0.42 um horizontal track grid and the rows.
+# The Metal5 and TopMetal1 straps run across it as across the rest of the core.
+set stack_rule 1.80
+set stack_gap [snap_up $stack_rule $row_height]
+note [format "Stacked accumulator rows %.2f um apart (NW.b1 %.2f um, rounded up to a row)" $stack_gap $stack_rule]
+
 # Give the main band the rest of the height
-set main_height [expr {$core_height - $snapshot_height - 3 * $accumulator_height - $c1_height}]
+set main_height [expr {$core_height - $snapshot_height - 3 * $accumulator_height - $stack_gap - $c1_height}]
 set centre_width [expr {$core_width - 2 * $accumulator_width}]
 set snapshot_gap [expr {$core_width - 2 * $snapshot_width}]
-note [format "Main band %.2f um = %.2f - snapshot %.2f - 3 x %.2f - C1 %.2f" \
-  $main_height $core_height $snapshot_height $accumulator_height $c1_height]
+note [format "Main band %.2f um = %.2f - snapshot %.2f - 3 x %.2f - gap %.2f - C1 %.2f" \
+  $main_height $core_height $snapshot_height $accumulator_height $stack_gap $c1_height]
 note [format "Centre channel %.2f um, snapshot gap %.2f um" $centre_width $snapshot_gap]
 if {$main_height < 4 * $macro_halo || $centre_width < 4 * $macro_halo || $snapshot_gap < 4 * $macro_halo} {
   utl::error FLW 11 "the core is too small for the macro plan"
@@ -103,6 +116,13 @@ set free_area [expr {$core_area - $macro_area}]
 note [format "Cells take %.0f%% of the area outside the macros" [expr {100 * $cell_area / $free_area}]]
 
 # Create the die, core and rows
+# Macros sit on the core's edge, so these margins are also their distance to the die edge:
+# 7.68 um west and east, 7.56 um south and north. The macro layouts put NWell on every
+# boundary and Metal3 or Metal4 on their west, east and top ones; the south snapshots' and north
+# accumulators' outer edges are their top edges. The abutting neighbour's macros stand as
+# far inside its own edge, so the closest shapes of two instances are 15.36 um apart, and
+# a shape of the chip's on the die edge is 7.56 um away: both over NW.b1 (1.80 um), the
+# largest spacing rule among the layers the macros draw.
 set margin_x [expr {16 * $site_width}]
 set margin_y [expr {2 * $row_height}]
 set die_width [expr {$core_width + 2 * $margin_x}]
@@ -133,7 +153,7 @@ set south_row [expr {$snapshot_height + $main_height}]
 set row_bottom [dict create \
   snapshot 0.0 \
   south $south_row \
-  middle [expr {$south_row + $accumulator_height}] \
+  middle [expr {$south_row + $accumulator_height + $stack_gap}] \
   north [expr {$core_height - $accumulator_height}]]
 
 # Accumulator slots: index, row, side, orientation (R0 is N with pins facing south, MX is FS with pins facing north)

@@ -52,13 +52,32 @@ set_route_adjustments
 global_route -start_incremental
 set incremental 1
 
-# Upsize the drivers over their capacitance limit
+# Upsize the drivers over their capacitance or transition limit
 # Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit.
 set drivers {}
 report_check_types -max_capacitance -violators > $report_dir/8_2_repair_capacitance.txt
 foreach line [split [read_text $report_dir/8_2_repair_capacitance.txt] \n] {
   if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
     lappend drivers [[sta::sta_to_db_pin [get_pins $name]] getInst]
+  }
+}
+# and the drivers of the nets over the SDC's transition limits
+report_check_types -max_slew -violators > $report_dir/8_2_repair_slew.txt
+foreach line [split [read_text $report_dir/8_2_repair_slew.txt] \n] {
+  if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {![$iterm isOutputSignal]} {
+      set input $iterm
+      set iterm {}
+      foreach other [[$input getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set iterm $other
+        }
+      }
+    }
+    if {$iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+      lappend drivers [$iterm getInst]
+    }
   }
 }
 set resized {}

@@ -70,3 +70,8 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_offset_cycles"
 max = 4100
+
+# Outline at RTL freeze: the core that 56% starting utilization gives, with its margins
+[[goal]]
+figure = "die_area_um2"
+max = 4740000
