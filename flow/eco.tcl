@@ -268,8 +268,7 @@ proc changed_cells {} {
 
 # Measure the routed length of the spine nets, in um
 proc spine_lengths {} {
-  set names [lmap net [$::block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
-  report_wire_length -net $names -detailed_route -file $::report_dir/${::eco_stage}_spine_lengths.txt
+  report_wire_length -net $::spine_names -detailed_route -file $::report_dir/${::eco_stage}_spine_lengths.txt
   set lengths {}
   foreach line [split [read_text $::report_dir/${::eco_stage}_spine_lengths.txt] \n] {
     if {[regexp {^drt: (\S+) (\S+)} $line -> name length]} {
@@ -280,8 +279,8 @@ proc spine_lengths {} {
 }
 
 # Route in detail, and reroute every spine net that lost wire
-# Where detailed_route reworks one end of a net with the clock_spine rule, it can drop the
-# long Metal4 segment behind it and leave the net open without a violation. Such a net
+# Where detailed_route reworked one end of a net with the clock_spine rule, it dropped the
+# long Metal4 segment behind it and left the net open without a violation. Such a net
 # comes out 20 um or more shorter than in the input, so its wires are destroyed and routed
 # again. Reworked ends alone change a spine net by a few um.
 proc route_in_detail {} {
@@ -334,6 +333,7 @@ report_clock_insertion
 set before [eco_figures $report_dir/${eco_stage}_electrical_before.txt]
 
 # Record the spine lengths
+set spine_names [lmap net [$block getNets] {expr {[$net getNonDefaultRule] ne "NULL" ? [$net getName] : [continue]}}]
 set spine_before [spine_lengths]
 note "Spine nets: [dict size $spine_before], [format %.0f [tcl::mathop::+ {*}[dict values $spine_before]]] um"
 
@@ -349,6 +349,15 @@ foreach net [$block getNets] {
     string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   }]]
 }
+
+# Take the non-default rule off the routed spine nets
+# The incremental detailed routes of the ECO and of the repair stage left spine nets open
+# where they reworked a wire of the clock_spine rule. Without the rule the routed double-width
+# wires stay as they are, and only a reworked end is drawn at the default width.
+foreach name $spine_names {
+  [$block findNet $name] setNonDefaultRule NULL
+}
+note "Non-default rule taken off [llength $spine_names] routed spine nets"
 
 # Start the incremental route
 remove_fillers
