@@ -434,6 +434,19 @@ The pipeline latency L, from the cycle after the last captured sample to the
 pass-end word at ``report_out``, less 16 x 4,092, is 26 cycles, so
 ``offset_cycles`` is 4,093.6 for eight entries (workload run of the testbench).
 
+Size
+----
+
+The requirements estimate about 31,000 cells. Synthesis at ``COLUMNS`` = 1,024
+gives 42,086 mapped cells (run synth-1), 36% more, inside the ceiling of
+62,000. The matched filter takes 18,611 of them, mostly the 16 adder trees that
+sum 1,024 columns in one clock, and the FFT 14,584, because each of its 16 bins
+is an exact sum of eight constant products with about 1,500 pipeline flops. The
+rest of the design takes 8,891 cells. ``COLUMNS`` stays 1,024, since the
+requirements fix one code phase per clock as the design's rate, and 512 would
+take two clocks per phase (``offset_cycles`` about 8,200 against at most 4,100).
+Nothing is padded and no function is left out to reach the estimate.
+
 Floorplan
 ---------
 
@@ -451,9 +464,10 @@ the die adds a margin of about 7.6 um on each side.
           |  channel C1: read capture, add and write, acc 0-3  |  200.34
           +----------------+  channel   +----------------+
           | acc 2  (FS)    |  524.54    | acc 3  (FS)    |  385.37
+          +----------------+            +----------------+  3.78
           | acc 4  (N)     |            | acc 5  (N)     |  385.37
           +----------------+------------+----------------+
-   west   |  main band: delay line, trees, FFT, wipe-off,    |  916.77  east
+   west   |  main band: delay line, trees, FFT, wipe-off,    |  912.99  east
    pins   |  decoder, sequencer, chain registers             |  pins
           +----------------+  gap       +----------------+
           | snapshot even  |  326.56    | snapshot odd   |  191.34
@@ -462,17 +476,32 @@ the die adds a margin of about 7.6 um on each side.
 
 The width is two accumulator macros (2 x 685.49 um) and the centre channel
 (524.54 um). The height is the snapshot row (191.34 um), three accumulator rows
-(3 x 385.37 um), channel C1 (200.34 um) and the main band, which takes the rest
-(916.77 um). C1 holds 120 um of rows between two 40 um halos, more than the
+(3 x 385.37 um), the gap between rows 2 and 3 (3.78 um), channel C1 (200.34 um)
+and the main band, which takes the rest (912.99 um). C1 holds 120 um of rows between two 40 um halos, more than the
 55 um that four sixths of the accumulator's logic would need at 50% density,
 because its cells sit at the macros' pins. The snapshot macros leave a gap of
 326.56 um between them for the south pins.
 
 Every macro is placed in orientation N or FS, so that all devices keep the
 standard cells' poly direction. Rows 1 and 2 face each other across C1, rows 2
-and 3 stand back to back, and row 3 faces the main band. The snapshot macros
-face north. Each macro has a halo of 40 um, and soft blockages keep logic out of
-the mouths of C1, the centre channel and the snapshot gap.
+and 3 turn their top edges to each other, and row 3 faces the main band. The
+snapshot macros face north. Each macro has a halo of 40 um, and soft blockages
+keep logic out of the mouths of C1, the centre channel and the snapshot gap.
+
+Rows 2 and 3 must not abut. The macro layout draws NWell and Metal4 on its top
+boundary and Metal2 0.03 um inside it, so two top edges placed together break
+NW.b1 and M2.b in the kit's deck, although sign-off, which treats the SRAMs as
+black boxes, passes. The widest rule between those shapes is NW.b1, 1.80 um of
+PWell between NWell regions of different nets. The gap is that figure rounded
+up to one row (3.78 um), so that row 2 keeps its place on the rows and tracks,
+and it is taken from the main band. The Metal5 and TopMetal1 straps cross it.
+
+Every other macro edge faces a channel of at least 40 um or the die edge. The
+core margin puts each macro 7.68 um inside the west or east die edge and
+7.56 um inside the south or north one. An abutting neighbour's macros stand as
+far inside its own edge, so the nearest shapes of two instances are 15.36 um
+apart, and any shape of the chip on the die edge is 7.56 um away, both well
+over NW.b1.
 
 The 60 chain pins of each side are on Metal3 in the lower half of the main
 band, 4.2 um apart from y = 323.82 um, and every east pin has exactly the offset
@@ -524,7 +553,14 @@ Chain inputs and outputs      3.5 ns outside the block each way, from the
 ``rst_n``                     5.0 ns outside, registered at the pin
 Scan ports in ``shift``       10 ns outside of the 40 ns period
 Hold buffers                  under 8% of cell area
+Transition on data nets       at most 1.0 ns, a tenth of the period, in both
+                              modes
+Transition on clock nets      at most 0.5 ns, in both modes
 ============================  ==============================================
+
+The transition limits stand in both modes' SDC. The cells' own Liberty limit
+is 2.5 ns, which lets long nets behind single-drive buffers reach 1.4 ns and
+slow the paths through them.
 
 Both ends of every chain are registered at the pins, so the block's own
 clock-to-pin and pin-to-register times stay well inside the 3.5 ns that its
