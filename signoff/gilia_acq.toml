@@ -3,6 +3,10 @@ include = ["signoff/gilia_acq.limits.toml", "signoff/gilia_acq_sources.toml"]
 design = "design.json"
 patience = 4
 
+# Transition limit on data nets, which both modes' SDC set
+[timing]
+max_slew_ns = 1.0
+
 # The database under judgement; -D database=4_place judges an earlier stage while working
 [vars]
 database = "final"
