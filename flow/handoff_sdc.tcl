@@ -8,12 +8,6 @@ begin_stage 9_views_$mode[expr {[info exists ::env(VIEW_READ_BACK)] ? "_read_bac
 set thread_count 4
 read_views
 read_db $build_dir/final.odb
-foreach corner {slow typ fast} {
-  read_spef -corner $corner $build_dir/final_$corner.spef
-}
-
-# Time the layout as sign-off does, with the tree propagated
-set clock_tree_built 1
 set project_sdc constraints/${top}_$mode.sdc
 set handoff_sdc $view_dir/${top}_$mode.sdc
 
@@ -25,6 +19,11 @@ if {[info exists ::env(VIEW_READ_BACK)]} {
   exit
 }
 
+# Time the layout as sign-off does, extracted and with the tree propagated
+foreach corner {slow typ fast} {
+  read_spef -corner $corner $build_dir/final_$corner.spef
+}
+set clock_tree_built 1
 read_constraints $project_sdc
 write_sdc -no_timestamp $report_dir/9_views_${mode}_project.sdc
 
