@@ -9,7 +9,7 @@ VIEWS := $(BUILD)/views
 CORNERS := slow typ fast
 
 .PHONY: cts cts-repair global-route detail-route finish final views
-.PRECIOUS: $(STAMPS)/9_timing_model_%
+.PRECIOUS: $(STAMPS)/9_timing_model_% $(STAMPS)/9_timing_model_%_shift $(BUILD)/timing_model_%_shift.lib
 
 # Clock tree with the scripted spine
 cts: $(BUILD)/5_1_cts.odb
@@ -81,7 +81,7 @@ $(BUILD)/final.gds: $(STAMPS)/8_2_repair
 	$(call run,8_2_repair,$(BACKEND_ENV) openroad -no_init -exit flow/repair.tcl)
 
 # Hand-off views, with each corner's timing model in a session of its own
-views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib)
+views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner).lib $(VIEWS)/$(TOP)_$(corner)_early.lib)
 
 $(STAMPS)/9_views: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) \
@@ -90,9 +90,22 @@ $(STAMPS)/9_views: $(BUILD)/final.gds FORCE
 $(VIEWS)/$(TOP).lef: $(STAMPS)/9_views
 	$(call run,9_views,$(BACKEND_ENV) openroad -no_init -exit flow/views.tcl)
 
-$(STAMPS)/9_timing_model_%: $(BUILD)/final.gds FORCE
-	$(call stamp,$(BUILD)/final.odb $(BUILD)/final_$*.spef constraints/$(TOP)_func.sdc $(BACKEND_TCL) \
+# Shift mode model of a corner, whose scan port arcs the corner's views take
+$(STAMPS)/9_timing_model_%_shift: $(BUILD)/final.gds FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final_$*.spef constraints/$(TOP)_shift.sdc $(BACKEND_TCL) \
 	  flow/timing_model.tcl)
 
+$(BUILD)/timing_model_%_shift.lib: $(STAMPS)/9_timing_model_%_shift
+	$(call run,9_timing_model_$*_shift,$(BACKEND_ENV) VIEW_CORNER=$* VIEW_MODE=shift openroad -no_init -exit flow/timing_model.tcl)
+
+# Late and early views of a corner, from the functional model and the shift model's scan port arcs
+$(STAMPS)/9_timing_model_%: $(BUILD)/final.gds $(BUILD)/timing_model_%_shift.lib FORCE
+	$(call stamp,$(BUILD)/final.odb $(BUILD)/final_$*.spef $(BUILD)/timing_model_$*_shift.lib \
+	  $(BUILD)/timing_model_$*_shift_early.lib constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc \
+	  $(BACKEND_TCL) flow/timing_model.tcl)
+
 $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/9_timing_model_%
-	$(call run,9_timing_model_$*,$(BACKEND_ENV) VIEW_CORNER=$* openroad -no_init -exit flow/timing_model.tcl)
+	$(call run,9_timing_model_$*,$(BACKEND_ENV) VIEW_CORNER=$* VIEW_MODE=func openroad -no_init -exit flow/timing_model.tcl)
+
+$(VIEWS)/$(TOP)_%_early.lib: $(VIEWS)/$(TOP)_%.lib
+	@test -f $@ || { echo "$@ is missing, remove $< to write both views again"; exit 1; }

@@ -38,7 +38,8 @@ check-models:
 	status=0; \
 	for corner in slow typ fast; do \
 	  case $$corner in slow) spef=$(CHECK_SPEF_SLOW);; typ) spef=$(CHECK_SPEF_TYP);; fast) spef=$(CHECK_SPEF_FAST);; esac; \
-	  scripts/check_models.tcl $$corner $(CHECK_VIEWS)/$(TOP)_$$corner.lib $(CHECK_NETLIST) $$spef || status=1; \
+	  scripts/check_models.tcl $$corner $(CHECK_VIEWS)/$(TOP)_$$corner.lib $(CHECK_VIEWS)/$(TOP)_$${corner}_early.lib \
+	    $(CHECK_NETLIST) $$spef || status=1; \
 	done; \
 	exit $$status
 
@@ -66,5 +67,9 @@ check-faults:
 	tests/faults/abutted_late_capture.py $(CHECK_NETLIST) $(CHECK_FAULTS)/abutted.v
 	$(call expect_failure,abutted,ABUTTED FAIL: [0-9]+ hold paths,scripts/abutted_sta.tcl $(CHECK_FAULTS)/abutted.v $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW))
 	tests/faults/models_skewed_arc.py $(CHECK_VIEWS)/$(TOP)_slow.lib $(CHECK_FAULTS)/models_slow.lib
-	$(call expect_failure,models,FAIL delay report_out_valid,scripts/check_models.tcl slow $(CHECK_FAULTS)/models_slow.lib $(CHECK_NETLIST) $(CHECK_SPEF_SLOW))
+	$(call expect_failure,models,FAIL late delay report_out_valid,scripts/check_models.tcl slow $(CHECK_FAULTS)/models_slow.lib $(CHECK_VIEWS)/$(TOP)_slow_early.lib $(CHECK_NETLIST) $(CHECK_SPEF_SLOW))
+	tests/faults/models_early_arc.py $(CHECK_VIEWS)/$(TOP)_fast_early.lib $(CHECK_FAULTS)/models_fast_early.lib
+	$(call expect_failure,models_early,FAIL early delay sample_out_valid,scripts/check_models.tcl fast $(CHECK_VIEWS)/$(TOP)_fast.lib $(CHECK_FAULTS)/models_fast_early.lib $(CHECK_NETLIST) $(CHECK_SPEF_FAST))
+	tests/faults/models_dropped_scan_en.py $(CHECK_VIEWS)/$(TOP)_typ.lib $(CHECK_FAULTS)/models_typ.lib
+	$(call expect_failure,models_shift,FAIL late setup scan_en .*shift mode,scripts/check_models.tcl typ $(CHECK_FAULTS)/models_typ.lib $(CHECK_VIEWS)/$(TOP)_typ_early.lib $(CHECK_NETLIST) $(CHECK_SPEF_TYP))
 	@echo "faults: every check failed on its bad input"
