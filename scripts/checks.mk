@@ -10,13 +10,17 @@ CHECK_SPEF_SLOW ?= $(BUILD)/final_slow.spef
 CHECK_SPEF_TYP ?= $(BUILD)/final_typ.spef
 CHECK_SPEF_FAST ?= $(BUILD)/final_fast.spef
 CHECK_FAULTS ?= $(BUILD)/checks/faults
+CHECK_DEF ?= $(BUILD)/final.def
+CHECK_DRC_MARKERS ?= $(wildcard build/signoff/$(TOP)/drc/*.lyrdb)
+SRAM_LEFS := $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
+  $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
 
 # The scan shift runs on the final netlist, or on the placed database until there is one
 CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
 
-.PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-faults
+.PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-macro-edges check-faults
 
-checks: check-floorplan check-clock check-hold check-scan check-abutted check-models
+checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef
 
 check-floorplan:
 	scripts/check_floorplan.tcl $(CHECK_PLACED_DB)
@@ -32,6 +36,13 @@ check-scan:
 
 check-abutted:
 	scripts/abutted_sta.tcl $(CHECK_NETLIST) $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW)
+
+check-lef:
+	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
+
+# Read the markers of sign-off's DRC run, which it does not count inside the SRAMs
+check-macro-edges:
+	$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_DRC_MARKERS) --lef $(SRAM_LEFS)
 
 # Run every corner, then fail if any of them failed
 check-models:
@@ -72,4 +83,10 @@ check-faults:
 	$(call expect_failure,models_early,FAIL early delay sample_out_valid,scripts/check_models.tcl fast $(CHECK_VIEWS)/$(TOP)_fast.lib $(CHECK_FAULTS)/models_fast_early.lib $(CHECK_NETLIST) $(CHECK_SPEF_FAST))
 	tests/faults/models_dropped_scan_en.py $(CHECK_VIEWS)/$(TOP)_typ.lib $(CHECK_FAULTS)/models_typ.lib
 	$(call expect_failure,models_shift,FAIL late setup scan_en .*shift mode,scripts/check_models.tcl typ $(CHECK_FAULTS)/models_typ.lib $(CHECK_VIEWS)/$(TOP)_typ_early.lib $(CHECK_NETLIST) $(CHECK_SPEF_TYP))
+	tests/faults/lef_damage.py moved $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_moved.lef
+	$(call expect_failure,lef_moved,FAIL .*are not mirrored,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_moved.lef $(CHECK_ROUTED_DB))
+	tests/faults/lef_damage.py top_metal $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_top_metal.lef
+	$(call expect_failure,lef_top_metal,LEF FAIL: .*left to the chip: TopMetal2,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_top_metal.lef $(CHECK_ROUTED_DB))
+	tests/faults/macro_edge_marker.py $(CHECK_DEF) $(firstword $(CHECK_DRC_MARKERS)) $(CHECK_FAULTS)/macro_edges.lyrdb
+	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
 	@echo "faults: every check failed on its bad input"

@@ -20,7 +20,7 @@ GROW_UM = 1.80
 
 
 def fail(reason):
-    print(f"MACRO EDGES FAIL: {reason}")
+    print(f"MARKERS FAIL: {reason}")
     sys.exit(1)
 
 
@@ -122,7 +122,7 @@ def main():
         print(f"macro edges: {category:12s} {len(markers):6d} at {name}, first at {places}")
     if total:
         fail(f"{total} markers inside or along the macros")
-    print("MACRO EDGES PASS: 0 markers inside or along the macros")
+    print("MARKERS PASS: 0 markers inside or along the macros")
 
 
 if __name__ == "__main__":

@@ -6,9 +6,14 @@ cd "$(dirname "$0")/.."
 threads=${SIGNOFF_THREADS:-12}
 
 # Write the figures to runs/signoff.csv only when asked, so that other runs are judged against them
-record=()
+options=()
 if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-  record=(--record)
+  options=(--record)
+fi
+
+# Apply the release bars when asked, under which an open item fails
+if [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+  options+=(--release)
 fi
 passed=0
 failed=0
@@ -33,7 +38,7 @@ check() {
 # Accept only SIGNOFF PASS from the command
 signoff_verdict() {
   mkdir -p build/signoff
-  signoff run signoff/gilia_acq.toml "${record[@]}" -j "$threads" --out build/signoff/gilia_acq 2>&1 | tee build/signoff/gilia_acq.log
+  signoff run signoff/gilia_acq.toml "${options[@]}" -j "$threads" --out build/signoff/gilia_acq 2>&1 | tee build/signoff/gilia_acq.log
   grep -q '^SIGNOFF PASS' build/signoff/gilia_acq.log
 }
 
@@ -45,6 +50,8 @@ check "hold buffers" make check-hold
 check "scan shift" make check-scan
 check "abutted instances" make check-abutted
 check "timing models" make check-models
+check "abstract against the database" make check-lef
+check "DRC markers along the SRAMs" make check-macro-edges
 check "own checks on bad inputs" make check-faults
 
 echo "signoff: failed: ${failures[*]:-none}"

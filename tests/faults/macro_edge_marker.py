@@ -3,7 +3,7 @@
 
 Writes a copy of a DRC marker database with one M2.b marker added on the top edge of the
 first SRAM placed in the DEF, where two stacked macros would meet. The check must then end
-with MACRO EDGES FAIL.
+with MARKERS FAIL.
 """
 
 import re
