@@ -53,46 +53,58 @@ global_route -start_incremental
 set incremental 1
 
 # Upsize the drivers over their capacitance or transition limit
-# Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit.
-set drivers {}
-report_check_types -max_capacitance -violators > $report_dir/8_2_repair_capacitance.txt
-foreach line [split [read_text $report_dir/8_2_repair_capacitance.txt] \n] {
-  if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
-    lappend drivers [[sta::sta_to_db_pin [get_pins $name]] getInst]
+# Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit,
+# and a buffer that the ECO added drives a net that only this extraction shows. Each round
+# upsizes every such driver by one step and times the same extracted nets again.
+proc limit_drivers {} {
+  set drivers {}
+  report_check_types -max_capacitance -violators > $::report_dir/8_2_repair_capacitance.txt
+  foreach line [split [read_text $::report_dir/8_2_repair_capacitance.txt] \n] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
+      lappend drivers [[sta::sta_to_db_pin [get_pins $name]] getInst]
+    }
   }
-}
-# and the drivers of the nets over the SDC's transition limits
-report_check_types -max_slew -violators > $report_dir/8_2_repair_slew.txt
-foreach line [split [read_text $report_dir/8_2_repair_slew.txt] \n] {
-  if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
-    set iterm [sta::sta_to_db_pin [get_pins $name]]
-    if {![$iterm isOutputSignal]} {
-      set input $iterm
-      set iterm {}
-      foreach other [[$input getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set iterm $other
+  report_check_types -max_slew -violators > $::report_dir/8_2_repair_slew.txt
+  foreach line [split [read_text $::report_dir/8_2_repair_slew.txt] \n] {
+    if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
+      set iterm [sta::sta_to_db_pin [get_pins $name]]
+      if {![$iterm isOutputSignal]} {
+        set input $iterm
+        set iterm {}
+        foreach other [[$input getNet] getITerms] {
+          if {[$other isOutputSignal]} {
+            set iterm $other
+          }
         }
       }
-    }
-    if {$iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
-      lappend drivers [$iterm getInst]
+      if {$iterm ne "" && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend drivers [$iterm getInst]
+      }
     }
   }
+  return [lsort -unique $drivers]
 }
 set resized {}
-foreach inst [lsort -unique $drivers] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*_)(\d+)$} $master -> base size]} continue
-  foreach larger {2 4 8 16} {
-    if {$larger > $size && "$base$larger" ni $dont_use_cells && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
-      replace_cell [$inst getName] $base$larger
-      lappend resized $inst
-      note "Upsized [$inst getName] from $master to $base$larger"
-      break
+for {set round 0} {$round < 4} {incr round} {
+  set upsized 0
+  foreach inst [limit_drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> base size]} continue
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && "$base$larger" ni $dont_use_cells && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
+        replace_cell [$inst getName] $base$larger
+        lappend resized $inst
+        incr upsized
+        note "Upsized [$inst getName] from $master to $base$larger"
+        break
+      }
     }
   }
+  if {!$upsized} break
 }
+set resized [lsort -unique $resized]
+set left [limit_drivers]
+note "Drivers still over a limit before routing: [llength $left] [join [lmap inst $left {$inst getName}] {, }]"
 
 # Buffer each SRAM output beside its pin
 set before_insts {}
