@@ -55,9 +55,24 @@ set incremental 1
 # Upsize the drivers over their capacitance or transition limit
 # Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit,
 # and a buffer that the ECO added drives a net that only this extraction shows. Each round
-# upsizes every such driver by one step and times the same extracted nets again.
+# upsizes every such driver by one step and times the same extracted nets again. Transitions
+# are held to 90% of the SDC's limits, because an upsized driver's nets are routed again
+# (on final-3 a buffer at 0.97 ns before the route reached 1.07 ns after it).
+set slew_limits {}
+foreach line [split [read_text $func_sdc] \n] {
+  if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
+    dict set slew_limits data $value
+  } elseif {[regexp {^\s*set_max_transition\s+-clock_path\s+([0-9.]+)\s+\[get_clocks clk\]} $line -> value]} {
+    dict set slew_limits clock $value
+  }
+}
+if {[dict size $slew_limits] != 2} {
+  utl::error FLW 59 "$func_sdc sets no data and clock transition limit"
+}
 proc limit_drivers {} {
   set drivers {}
+  set_max_transition [expr {0.9 * [dict get $::slew_limits data]}] [current_design]
+  set_max_transition -clock_path [expr {0.9 * [dict get $::slew_limits clock]}] [get_clocks clk]
   report_check_types -max_capacitance -violators > $::report_dir/8_2_repair_capacitance.txt
   foreach line [split [read_text $::report_dir/8_2_repair_capacitance.txt] \n] {
     if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
@@ -65,6 +80,8 @@ proc limit_drivers {} {
     }
   }
   report_check_types -max_slew -violators > $::report_dir/8_2_repair_slew.txt
+  set_max_transition [dict get $::slew_limits data] [current_design]
+  set_max_transition -clock_path [dict get $::slew_limits clock] [get_clocks clk]
   foreach line [split [read_text $::report_dir/8_2_repair_slew.txt] \n] {
     if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
       set iterm [sta::sta_to_db_pin [get_pins $name]]
