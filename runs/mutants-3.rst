@@ -86,30 +86,69 @@ Own proofs
 
 ``tests/proofs/run_proofs.sh`` makes the mutated copies of
 ``rtl/mf_segment.sv`` with ``sed``, checks that each differs from the RTL in one
-line besides the module name, and runs SymbiYosys (``multiclock on``, the kit
-clock gate as a latch model, every flip-flop starting at zero):
+line besides the module name, and runs SymbiYosys with ``multiclock on``, the
+kit clock gate as a latch model and every flip-flop starting at zero. Each run
+has ``timeout 900`` around it and sby's own ``timeout 600``. A time-out, an
+error or an undecided proof fails the script. The last run of the whole
+script took 68 s (58 s the run before) and ended with ``PROOFS PASS``::
 
-* ``code_write_flush``: the packet decoder under a model of the sequencer's
-  busy flag, in which only a START makes the block busy and an abort flushes
-  only while busy. A code write never meets a flush. PASS in a few seconds.
-* ``code_write``: the original segment 7 against mutant 26, with any inputs
-  except a code write that meets a reset or a flush, must give the same sums
-  and shift outputs in every cycle. The bad input, the same enable stuck at 0,
-  fails as it must (``DONE (FAIL, rc=2)``). The mutant's ``abc pdr`` run had
-  no verdict after 20 minutes and was stopped. A first version with the
-  decoder inside the proof found the flush case in 500 s (frame 265), which
-  the busy model and ``code_write_flush`` then took out.
-* ``line_gate``: the original segment 7 against mutant 14, with a window valid
-  only with a sample that follows at least 128 samples on consecutive clocks
-  since the last reset or flush, must give the same sums. The bad input, the
-  line gate enable stuck at 0, fails in ``abc bmc3`` ("Output 0 ... was
-  asserted in frame 263", 487 s). The mutant's ``abc pdr`` run had no verdict
-  after 20 minutes and was stopped.
+    proofs: code_write_flush gave PASS in 1 s
+    proofs: code_write mutant gave PASS in 13 s
+    proofs: code_write bad_input gave FAIL in 10 s
+    ... Assert failed in code_write_miter: code_write_miter.sv:76.5-76.45 (_witness_.check_1325)
+    proofs: line_gate mutant gave PASS in 8 s
+    proofs: line_gate bad_input gave FAIL in 35 s
+    ... Assert failed in line_gate_miter: line_gate_miter.sv:110.5-110.74 (_witness_.check_1394)
+    proofs: finished in 68 s
+    PROOFS PASS
 
-So the proofs that should stand in for 14 and 26 are written and fail on
-their bad inputs, but have not yet proved the mutants. They need a stronger
-engine set-up (lemmas for the tap and code equalities, or gated registers
-written as enables) before they can stand in.
+``code_write_flush`` runs the packet decoder under a model of the sequencer's
+busy flag, in which only a START makes the block busy and an abort flushes
+only while busy. It proves with ``abc pdr`` that a code write never meets a
+flush.
+
+``code_write`` proves that segment 7 and mutant 26 give the same sums and
+shift outputs in every cycle. It assumes that no code write meets a flush or a
+reset. The flush half is what ``code_write_flush`` proves. The reset half is
+argued in "Why no test was added", not proved, and it is needed. Without it
+the lemma below fails at step 1 and the sums differ at step 9, because a
+write cut by reset leaves new bus data that only the mutant stores.
+
+The PDR run of the same miter had no verdict in 20 minutes. Two lemmas, both
+asserted and proved, make the equality inductive. Every register of the two
+copies is equal, and while no write is pending the code group that the bus
+registers address already holds the bus chips. The mutant rewrites that group
+on every clock, so the second lemma is what keeps the codes equal. Without it
+induction fails on the code equality. With both, k-induction with ``smtbmc
+yices`` at depth 4 passes. The bad input, the same enable stuck at 0, first
+breaks the code equality at step 3 and then the sums at step 7, which the
+script requires.
+
+``line_gate`` proves that segment 7 and mutant 14 give the same sums. It
+assumes that a window is valid only with a sample that follows at least 128
+samples on consecutive clocks since the last reset or flush, which follows
+from the replay timing in "Why no test was added". The miter marks those
+samples. The lemmas say that mark 0 equals ``shift_q``, the marks fill from
+mark 0 upwards, tap k of both lines is equal while mark k + 1 is set, a window
+in flight has every mark set, and a counted window sees equal taps. The
+controls, codes and counts of both copies are equal as well. k-induction at
+depth 4 passes. The bad input, the line gate enable stuck at 0, breaks the tap
+lemma at step 3. Its sums differ only after 128 samples, far beyond the 20
+steps of that run. The miter without lemmas showed that difference earlier
+in ``abc bmc3`` ("Output 0 ... was asserted in frame 263", 487 s), and the
+script does not repeat it.
+
+Both proofs remove the segments' own reset check (``reset_values``) with
+``chformal -remove``. It looks back to the clock edge before the induction
+window, which a free clock can place outside it, and the equality of the
+outputs does not rest on it. Removing an assertion only takes away what
+induction may assume. No logic is cut or black-boxed.
+
+What remains argued rather than proved is the reset half of the code write
+assumption, the window assumption of ``line_gate`` and the busy model of
+``code_write_flush``. All three proofs also start from all-zero registers.
+The codes and taps have no reset, so a power-up state is covered only by the
+argument that a START needs a complete code load and a full line.
 
 Before and after
 ----------------
@@ -121,7 +160,9 @@ main (26 needed)       25 of 30        25 of 30
 control (14 needed)    19 of 20        19 of 20
 =====================  ==============  ==============
 
-The item stays in ``signoff/pending`` as a fault of the command, with the own
-proofs for 14 and 26 still open. Mutant 10 has no own proof. The bench, coverage
-and every other check were not run, since neither the bench nor the cases
-changed.
+The command's verdicts do not change, since its own proofs are still cut at
+the same CPU limits. Mutants 14 and 26 now have own proofs that stand in for
+them. The item stays in ``signoff/pending`` as a fault of the command. Mutant
+10 has no own proof, and 19 and 20 rest on the argument above. The bench,
+coverage and every other check were not run, since neither the bench nor the
+cases changed.

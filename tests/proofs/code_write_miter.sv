@@ -77,4 +77,37 @@ module code_write_miter (
     assert (original_sum_q == mutant_sum_q);
   end
 
+  // Compare every register of the two segments
+  always_comb begin
+    assert (u_original.shift_q == u_mutant.shift_q);
+    assert (u_original.window_q == u_mutant.window_q);
+    assert (u_original.line_valid_q == u_mutant.line_valid_q);
+    assert (u_original.count_valid_q == u_mutant.count_valid_q);
+    assert (u_original.code_write_q == u_mutant.code_write_q);
+    assert (u_original.code_group_q == u_mutant.code_group_q);
+    assert (u_original.code_chips_q == u_mutant.code_chips_q);
+    assert (u_original.tap_i == u_mutant.tap_i);
+    assert (u_original.tap_q == u_mutant.tap_q);
+    assert (u_original.code == u_mutant.code);
+    assert (u_original.u_tree_i.count32_q == u_mutant.u_tree_i.count32_q);
+    assert (u_original.u_tree_q.count32_q == u_mutant.u_tree_q.count32_q);
+    assert (u_original.u_tree_i.sum_high == u_mutant.u_tree_i.sum_high);
+    assert (u_original.u_tree_q.sum_high == u_mutant.u_tree_q.sum_high);
+  end
+
+  // Check the addressed group against the bus registers
+  // The mutant rewrites the addressed group on every clock, which is harmless only while that
+  // group already holds the bus data. Segment 7 keeps chip c of groups 0 to 8 in code[126 - c].
+  for (genvar group = 0; group <= 8; group++) begin : addressed
+    for (genvar position = 0; position < 15; position++) begin : chip
+      if (group * 15 + position <= 126) begin : stored
+        always_comb begin
+          if (!u_original.code_write_q && u_original.code_group_q == 7'(group)) begin
+            assert (u_original.code[126 - (group * 15 + position)] == u_original.code_chips_q[position]);
+          end
+        end
+      end
+    end
+  end
+
 endmodule

@@ -85,4 +85,33 @@ module line_gate_miter (
     assert (original_sum_q == mutant_sum_q);
   end
 
+  // Compare the controls, codes and counts
+  always_comb begin
+    assert (u_original.shift_q == u_mutant.shift_q);
+    assert (u_original.window_q == u_mutant.window_q);
+    assert (u_original.line_valid_q == u_mutant.line_valid_q);
+    assert (u_original.count_valid_q == u_mutant.count_valid_q);
+    assert (u_original.code_write_q == u_mutant.code_write_q);
+    assert (u_original.code_group_q == u_mutant.code_group_q);
+    assert (u_original.code_chips_q == u_mutant.code_chips_q);
+    assert (u_original.code == u_mutant.code);
+    assert (u_original.u_tree_i.count32_q == u_mutant.u_tree_i.count32_q);
+    assert (u_original.u_tree_q.count32_q == u_mutant.u_tree_q.count32_q);
+    assert (u_original.u_tree_i.sum_high == u_mutant.u_tree_i.sum_high);
+    assert (u_original.u_tree_q.sum_high == u_mutant.u_tree_q.sum_high);
+  end
+
+  // Compare the taps filled since the last gap
+  // While mark k + 1 is set both lines hold the same sign in tap k, because the original shifts
+  // on exactly the clocks that set mark 0. A counted window follows a full set of marks.
+  always_comb begin
+    assert (u_original.shift_q == filled[0]);
+    assert ((filled[127:1] & ~filled[126:0]) == '0);
+    assert (((u_original.tap_i ^ u_mutant.tap_i) & filled[127:1]) == '0);
+    assert (((u_original.tap_q ^ u_mutant.tap_q) & filled[127:1]) == '0);
+    assert (!u_original.window_q || filled[127]);
+    assert (!u_original.line_valid_q || u_original.tap_i == u_mutant.tap_i);
+    assert (!u_original.line_valid_q || u_original.tap_q == u_mutant.tap_q);
+  end
+
 endmodule

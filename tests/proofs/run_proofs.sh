@@ -18,19 +18,39 @@ make_copy() {
   fi
 }
 
-# Run one task and compare its verdict with the expected one
+# Find the line of an assertion in a miter
+line_of() {
+  grep -n -F "$2" "$1" | head -1 | cut -d: -f1
+}
+
+# Run one task under a time limit and compare its verdict with the expected one
+# A time-out, an error or an undecided proof leaves no matching verdict, so it counts as a failure.
 prove() {
-  local config=$1 task=$2 expected=$3
+  local config=$1 task=$2 expected=$3 must_fail=${4:-}
   local log=build/${config}${task:+_$task}.log
-  echo "proofs: $config $task, expecting $expected"
+  echo "proofs: $config${task:+ $task}, expecting $expected"
   local start=$SECONDS
-  sby -f $config.sby $task > $log 2>&1
+  timeout 900 sby -f $config.sby $task > $log 2>&1
+  local code=$?
   grep -h 'DONE (' $log | tail -1
-  if grep -q "DONE ($expected" $log; then
-    echo "proofs: $config $task gave $expected in $((SECONDS - start)) s"
-  else
-    echo "proofs: $config $task did not give $expected, see tests/proofs/$log"
+  if [ $code -eq 124 ]; then
+    echo "proofs: $config${task:+ $task} timed out after 900 s"
     status=1
+  elif grep -q "DONE ($expected" $log; then
+    echo "proofs: $config${task:+ $task} gave $expected in $((SECONDS - start)) s"
+  else
+    echo "proofs: $config${task:+ $task} did not give $expected, see tests/proofs/$log"
+    status=1
+  fi
+
+  # Check that the failure reaches the named assertion
+  if [ -n "$must_fail" ]; then
+    if grep -q -E "(failed assertion|Assert failed in) .* $must_fail\." $log; then
+      grep -h -E "(failed assertion|Assert failed in) .* $must_fail\." $log | head -1
+    else
+      echo "proofs: $config${task:+ $task} did not fail the assertion at $must_fail"
+      status=1
+    fi
   fi
 }
 
@@ -45,11 +65,15 @@ make_copy line_mutant '\.enable      (shift_q),' ".enable      (1'b1),"
 make_copy line_bad_input '\.enable      (shift_q),' ".enable      (1'b0),"
 
 # Prove each mutant equal, and see the same proof fail on its bad input
+# The bad code write input must reach the sums. The bad line input first breaks the tap lemma,
+# and its sums would differ only after 128 samples, beyond a short run.
 prove code_write_flush "" PASS
 prove code_write mutant PASS
-prove code_write bad_input FAIL
+prove code_write bad_input FAIL "code_write_miter.sv:$(line_of code_write_miter.sv 'assert (original_sum_i')"
 prove line_gate mutant PASS
-prove line_gate bad_input FAIL
+prove line_gate bad_input FAIL "line_gate_miter.sv:$(line_of line_gate_miter.sv 'assert (((u_original.tap_i')"
+
+echo "proofs: finished in $SECONDS s"
 
 if [ $status -eq 0 ]; then
   echo "PROOFS PASS"
