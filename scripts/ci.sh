@@ -66,6 +66,9 @@ floorplan_fault() {
 }
 step "floorplan check on a bad input" floorplan_fault
 
+# Prove the mutants that sign-off leaves undecided, each also failing on its bad input
+step "own mutant proofs" bash tests/proofs/run_proofs.sh
+
 echo "ci: failed steps: ${failures[*]:-none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

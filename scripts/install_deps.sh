@@ -4,7 +4,7 @@ set -euo pipefail
 
 # Check the EDA tools that the machine image provides
 missing=0
-for tool in signoff yosys openroad sta verilator iverilog klayout python3 make; do
+for tool in signoff yosys openroad sta verilator iverilog klayout python3 make sby yices-smt2 timeout; do
   if command -v "$tool" >/dev/null 2>&1; then
     echo "install: found $tool"
   else
