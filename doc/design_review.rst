@@ -206,3 +206,59 @@ Second review
      - ``config``: a START without ``last`` while idle and an ABORT without
        ``last`` in a search for the first case, loads cut by a load header
        and by a START header in a search for the second
+
+Closure review
+--------------
+
+These findings came from reading the second full pass (final-2, signoff-2)
+and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - C1
+     - The middle and south accumulator rows abut top edge to top edge. With
+       the macros' layouts in the GDS, the kit's deck marks 2,070 M2.b and
+       8 NW.b1 faults along the abutment, which sign-off's black boxes hide.
+     - high
+     - The rows stand 3.78 um apart (NW.b1's 1.80 um rounded up to a row),
+       taken from the main band. Every other macro edge faces a channel or
+       stands 7.56 um or more inside the die edge.
+     - runs route-3 and signoff-3, and the count of markers along the SRAMs
+       (``make check-macro-edges``)
+   * - C2
+     - The mutants check catches 25 of 30, one short of the bar.
+     - medium
+     - The command leaves the five survivors undecided at fixed CPU limits.
+       No legal input separates them, so no test was added. Own proofs of
+       two survivors stand in where they finish.
+     - run mutants-3, ``tests/proofs/run_proofs.sh``
+   * - C3
+     - The timing views carry only the latest clock-to-output delay, 16 to
+       59 ps later than the block's earliest, which a neighbour's hold check
+       reads.
+     - medium
+     - Each corner has a late and an early view, both with the shift mode's
+       ``scan_en`` arcs, and the model check compares both.
+     - ``make check-models`` and its bad inputs in ``make check-faults``
+   * - C4
+     - Neither SDC sets a transition limit, and the worst setup path runs
+       through single-drive buffers at up to 1.41 ns.
+     - medium
+     - Both modes limit transitions to 1.0 ns on data and 0.5 ns on the
+       clock network, and sign-off holds the data limit.
+     - runs route-3, final-3 and signoff-3 (``electrical``)
+   * - C5
+     - The ECO's incremental routes leave spine nets open with no router
+       violation, so the last repair stage has work to do.
+     - medium
+     - A reproduction shows the router reworking untouched spine nets, more
+       often with their non-default rule. The ECO takes the rule off, and the
+       repair stage stays.
+     - run spine-cut-1, runs final-3 and signoff-3 (``parasitics``)

@@ -36,3 +36,16 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the RTL declares the scan ports, and the flow swaps in scan flops and stitches eight chains after global placement"
+
+# Hand-off views committed in views/, each equal to the one that the views stage just built
+[[rebuilt]]
+committed = "views/gilia_acq.lef"
+built = "build/gilia_acq/views/gilia_acq.lef"
+
+[[rebuilt]]
+committed = "views/gilia_acq_*.lib"
+built = "build/gilia_acq/views/gilia_acq_*.lib"
+
+[[rebuilt]]
+committed = "views/gilia_acq_*.sdc"
+built = "build/gilia_acq/views/gilia_acq_*.sdc"
