@@ -111,3 +111,40 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 markers, LVS clean
      - 1,038,339
      - :doc:`signoff-2`
+   * - mutants-3
+     - mutants check and own proofs of two survivors
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants-3`
+   * - route-3
+     - third pass, SRAM rows apart and transition limits, through detailed
+       route
+     - +0.747 (own extraction)
+     - 0.000
+     - -0.051 fast (chain outputs, SRAM inputs)
+     - 0
+     - 0 router markers
+     - 1,050,866
+     - :doc:`route-3`
+   * - spine-cut-1
+     - reproduction of open spine nets on route-3
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 router markers, 6 or 2 open nets
+     - n/a
+     - :doc:`spine-cut-1`
+   * - final-3
+     - ECO, last repair and views on route-3, GDS
+     - +0.762 (own extraction)
+     - 0.000
+     - +0.051 fast
+     - 0
+     - 0 router markers, 0 open nets
+     - 1,051,566
+     - :doc:`final-3`
