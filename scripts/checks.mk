@@ -11,7 +11,8 @@ CHECK_SPEF_TYP ?= $(BUILD)/final_typ.spef
 CHECK_SPEF_FAST ?= $(BUILD)/final_fast.spef
 CHECK_FAULTS ?= $(BUILD)/checks/faults
 CHECK_DEF ?= $(BUILD)/final.def
-CHECK_DRC_MARKERS ?= $(wildcard build/signoff/$(TOP)/drc/*.lyrdb)
+CHECK_GDS ?= $(BUILD)/final.gds
+CHECK_EDGE_DRC ?= $(BUILD)/checks/macro_edges
 SRAM_LEFS := $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
 
@@ -40,9 +41,11 @@ check-abutted:
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
 
-# Read the markers of sign-off's DRC run, which it does not count inside the SRAMs
+# Run the kit's deck along the SRAM edges and on each SRAM alone, which sign-off's DRC leaves out
 check-macro-edges:
-	$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_DRC_MARKERS) --lef $(SRAM_LEFS)
+	$(PYTHON_EXE) scripts/macro_edge_drc.py $(CHECK_GDS) $(CHECK_DEF) --lef $(SRAM_LEFS) --out $(CHECK_EDGE_DRC)
+	$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_EDGE_DRC)/edges/*.lyrdb \
+	  --lef $(SRAM_LEFS) --alone $(CHECK_EDGE_DRC)/RM_*/*.lyrdb
 
 # Run every corner, then fail if any of them failed
 check-models:
@@ -87,6 +90,6 @@ check-faults:
 	$(call expect_failure,lef_moved,FAIL .*are not mirrored,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_moved.lef $(CHECK_ROUTED_DB))
 	tests/faults/lef_damage.py top_metal $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_top_metal.lef
 	$(call expect_failure,lef_top_metal,LEF FAIL: .*left to the chip: TopMetal2,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_top_metal.lef $(CHECK_ROUTED_DB))
-	tests/faults/macro_edge_marker.py $(CHECK_DEF) $(firstword $(CHECK_DRC_MARKERS)) $(CHECK_FAULTS)/macro_edges.lyrdb
+	tests/faults/macro_edge_marker.py $(CHECK_DEF) $$(ls $(CHECK_EDGE_DRC)/edges/*.lyrdb | head -n 1) $(CHECK_FAULTS)/macro_edges.lyrdb
 	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
 	@echo "faults: every check failed on its bad input"

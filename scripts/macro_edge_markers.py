@@ -3,8 +3,9 @@
 """Count the DRC markers inside and along the SRAM macros.
 
 Sign-off treats the kit's SRAMs as black boxes, so markers between their own shapes do not
-count there. This reads the deck's marker databases and lists every marker that touches a
-macro's outline grown by the largest spacing rule among the layers the macros draw.
+count there. This lists every marker of the deck's databases on the placed layout that lies
+within the largest spacing rule among the macros' layers of a macro outline, and every
+marker of the databases of a macro layout run alone.
 """
 
 import argparse
@@ -79,8 +80,9 @@ def marker_box(value):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file", help="the final DEF, for the macro places")
-    parser.add_argument("reports", nargs="+", help="the deck's marker databases (.lyrdb)")
+    parser.add_argument("reports", nargs="+", help="the deck's marker databases (.lyrdb) of the placed layout")
     parser.add_argument("--lef", nargs="+", required=True, help="the macros' LEF files")
+    parser.add_argument("--alone", nargs="*", default=[], help="marker databases of a macro layout alone")
     arguments = parser.parse_args()
 
     sizes = macro_sizes(arguments.lef)
@@ -89,8 +91,11 @@ def main():
     boxes = macro_boxes(arguments.def_file, sizes)
     if not boxes:
         fail(f"no macros of {', '.join(sorted(sizes))} placed in {arguments.def_file}")
-    print(f"macro edges: {len(boxes)} macros, outlines grown by {GROW_UM:.2f} um")
-    grown = [(name, box.enlarged(GROW_UM, GROW_UM)) for name, box in boxes]
+    print(f"macro edges: {len(boxes)} macros, markers within {GROW_UM:.2f} um of an outline")
+    rings = []
+    for name, box in boxes:
+        outline = kdb.Region(box.to_itype(0.001))
+        rings.append((name, outline.sized(int(GROW_UM / 0.001)) - outline.sized(-int(GROW_UM / 0.001))))
 
     total = 0
     found = {}
@@ -107,8 +112,9 @@ def main():
                 box = marker_box(value)
                 if box is None:
                     continue
-                for name, outline in grown:
-                    if box.overlaps(outline) or box.inside(outline):
+                marker = kdb.Region(box.to_itype(0.001))
+                for name, ring in rings:
+                    if not (marker & ring).is_empty() or not ring.interacting(marker).is_empty():
                         found.setdefault((category, name), []).append(box)
                         total += 1
                         break
@@ -116,6 +122,20 @@ def main():
                     continue
                 break
         print(f"macro edges: {path}: {items} markers read")
+
+    for path in arguments.alone:
+        if not Path(path).is_file():
+            fail(f"{path} is missing")
+        database = rdb.ReportDatabase("")
+        database.load(path)
+        items = 0
+        for item in database.each_item():
+            items += 1
+            category = database.category_by_id(item.category_id()).name()
+            box = next((marker_box(value) for value in item.each_value() if marker_box(value)), kdb.DBox())
+            found.setdefault((category, f"{Path(path).parent.name} alone"), []).append(box)
+            total += 1
+        print(f"macro edges: {path}: {items} markers inside the macro layout")
 
     for (category, name), markers in sorted(found.items()):
         places = ", ".join(f"({box.center().x:.2f}, {box.center().y:.2f})" for box in markers[:3])
