@@ -36,8 +36,10 @@ def run_deck(gds, top, folder, threads):
     print(f"edge drc: {' '.join(command)}", flush=True)
     with open(folder / "deck.log", "w") as log:
         status = subprocess.run(command, stdout=log, stderr=subprocess.STDOUT).returncode
+    # The deck exits with 1 when it finds a marker, so only a run without its closing line stopped
     reports = sorted(folder.glob("*.lyrdb"))
-    if status != 0 or not reports:
+    finished = "Total DRC Run time" in (folder / "deck.log").read_text(errors="replace")
+    if status not in (0, 1) or not finished or not reports:
         fail(f"the kit's deck stopped with status {status} on {gds}, see {folder / 'deck.log'}")
     return reports
 
