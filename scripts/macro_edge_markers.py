@@ -3,9 +3,9 @@
 """Count the DRC markers inside and along the SRAM macros.
 
 Sign-off treats the kit's SRAMs as black boxes, so markers between their own shapes do not
-count there. This lists every marker of the deck's databases on the placed layout that lies
-within the largest spacing rule among the macros' layers of a macro outline, and every
-marker of the databases of a macro layout run alone.
+count there. This fails on every marker of the deck's databases on the placed layout that
+lies within the largest spacing rule among the macros' layers of a macro outline. It also
+lists every marker of a macro layout run alone, which is the kit's and not the placement's.
 """
 
 import argparse
@@ -99,6 +99,7 @@ def main():
 
     total = 0
     found = {}
+    inside = {}
     for path in arguments.reports:
         if not Path(path).is_file():
             fail(f"{path} is missing")
@@ -133,16 +134,17 @@ def main():
             items += 1
             category = database.category_by_id(item.category_id()).name()
             box = next((marker_box(value) for value in item.each_value() if marker_box(value)), kdb.DBox())
-            found.setdefault((category, f"{Path(path).parent.name} alone"), []).append(box)
-            total += 1
+            inside.setdefault((category, f"{Path(path).parent.name} alone"), []).append(box)
         print(f"macro edges: {path}: {items} markers inside the macro layout")
 
-    for (category, name), markers in sorted(found.items()):
+    # List every marker, and fail on those along the outlines, which the placement causes
+    for (category, name), markers in sorted(found.items()) + sorted(inside.items()):
         places = ", ".join(f"({box.center().x:.2f}, {box.center().y:.2f})" for box in markers[:3])
         print(f"macro edges: {category:12s} {len(markers):6d} at {name}, first at {places}")
+    kit = sum(len(markers) for markers in inside.values())
     if total:
-        fail(f"{total} markers inside or along the macros")
-    print("MARKERS PASS: 0 markers inside or along the macros")
+        fail(f"{total} markers along the macros, and {kit} inside the kit's macro layouts")
+    print(f"MARKERS PASS: 0 markers along the macros, and {kit} inside the kit's macro layouts, listed above")
 
 
 if __name__ == "__main__":
