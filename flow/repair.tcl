@@ -123,6 +123,45 @@ set resized [lsort -unique $resized]
 set left [limit_drivers]
 note "Drivers still over a limit before routing: [llength $left] [join [lmap inst $left {$inst getName}] {, }]"
 
+# Delay further the chain outputs that the abutted pair needs
+# The flat timing of two abutted instances of final-3 missed hold by 22 ps on config_out_valid,
+# whose own hold at the port was 0.139 ns, because the east instance clocks its input register
+# later than its mean. An ECO delay cell before an output under 0.2 ns of fast hold takes the
+# next delay cell of the same footprint, so no cell moves and only its two nets are routed again.
+proc driver_inst {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set output_margin 0.2
+foreach port [get_ports {sample_out_* config_out_* report_out_*}] {
+  set name [get_full_name $port]
+  set slack 1e9
+  foreach path_end [find_timing_paths -to $port -path_delay min -scenes fast -group_path_count 1] {
+    set slack [expr {min($slack, [get_property $path_end slack])}]
+  }
+  if {$slack >= $output_margin} continue
+  set buffer [driver_inst [[$block findBTerm $name] getNet]]
+  set delay [expr {$buffer eq "" ? "" : [driver_inst [[$buffer findITerm A] getNet]]}]
+  if {$delay eq "" || ![string match eco_output_delay* [$delay getName]] \
+      || [[$delay getMaster] getName] ne "sg13g2_dlygate4sd1_1"} {
+    note [format "Output %s: hold %.3f ns at fast, no delay cell to swap" $name $slack]
+    continue
+  }
+  replace_cell [$delay getName] sg13g2_dlygate4sd2_1
+  foreach terminal {A X} {
+    lappend touched [[[$delay findITerm $terminal] getNet] getName]
+  }
+  set after 1e9
+  foreach path_end [find_timing_paths -to $port -path_delay min -scenes fast -group_path_count 1] {
+    set after [expr {min($after, [get_property $path_end slack])}]
+  }
+  note [format "Output %s: hold %.3f ns at fast, %.3f ns with %s as sg13g2_dlygate4sd2_1" $name $slack $after [$delay getName]]
+}
+
 # Buffer each SRAM output beside its pin
 set before_insts {}
 foreach inst [$block getInsts] {
