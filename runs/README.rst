@@ -148,3 +148,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 router markers, 0 open nets
      - 1,051,566
      - :doc:`final-3`
+   * - signoff-3
+     - sign-off of final-3, with the own checks
+     - +1.010
+     - 0.000
+     - +0.077 fast; abutted pair -0.022
+     - n/a
+     - 0 markers, LVS clean, 0 markers along the SRAMs
+     - 1,051,566
+     - :doc:`signoff-3`
