@@ -2,17 +2,68 @@ Integration notes
 =================
 
 These notes are for you if you place Gilia-ACQ in the receiver chip. The chip
-abuts four instances in a row, west to east, on one sample stream. The block is
-delivered as GDS, a LEF abstract, Liberty at the slow, typical and fast corners,
-the netlist, SPEF and the SDC of mode ``func``.
+abuts four instances in a row, west to east, on one sample stream. Every figure
+below names the run that gave it. The delivered layout is final-4, which is
+final-3 with five chain output delay cells swapped, signed off with the release
+bars in run release-1 from commit 2b075a0.
+
+Views
+-----
+
+``make views`` builds every view from the final database into
+``build/gilia_acq/views``. The small views are also committed in ``views/``,
+and sign-off holds them equal to the ones just built.
+
+==================================  ==========================================================
+File                                Use
+==================================  ==========================================================
+``final.gds`` (build folder)        Layout, top cell ``gilia_acq``, built only
+``gilia_acq.lef``                   Abstract for placement and routing at the top
+``gilia_acq_slow.lib``,             Late timing at the slow, typical and fast corners, both
+``gilia_acq_typ.lib``,              modes: read with ``read_liberty -max`` (or alone for setup)
+``gilia_acq_fast.lib``
+``gilia_acq_slow_early.lib``,       Early timing at the same corners: read with
+``gilia_acq_typ_early.lib``,        ``read_liberty -min`` for hold
+``gilia_acq_fast_early.lib``
+``gilia_acq_func.sdc``,             Stand-alone constraints of modes ``func`` and ``shift``
+``gilia_acq_shift.sdc``             with the port budgets written out
+``gilia_acq.v``                     Netlist without fill cells, for timing and simulation
+``gilia_acq_lvs.v``                 Netlist with supply connections and every cell, for LVS
+``gilia_acq.spef``,                 Parasitics, nominal and one a corner, built only
+``gilia_acq_{slow,typ,fast}.spef``
+==================================  ==========================================================
+
+The GDS contains the layouts of the eight SRAMs and of every standard cell,
+with filler cells in the free row sites. The LEF gives the die, every signal
+pin on its layer at its place, the VDD and VSS pins on the TopMetal1 straps,
+and obstructions over Metal1 to TopMetal1 outside the pins. Nothing of the
+block is on TopMetal2. ``make check-lef`` holds the LEF to the final database.
+
+Each Liberty view holds both modes. The functional arcs come from mode
+``func``, in which ``scan_en`` is held low, and the arcs of ``scan_en`` come
+from mode ``shift``. A top that holds ``scan_en`` at 0 in its functional mode
+disables those arcs as the block's own SDC does. The scan inputs and outputs
+are timed through the scan flops in both modes. Read the late view with
+``read_liberty -max`` and the early one with ``read_liberty -min``, and
+propagate the top's clock, because the clock-to-output arcs count from the
+block's clock pin through its own tree. The early view differs from the late
+one only in its clock-to-output arcs, which take the block's earliest paths,
+up to 71 ps sooner at the slow corner and 40 ps at the fast one, on the
+development copy of route-3's database. The
+check and clock tree arcs carry the block's 5% derates. ``make check-models``
+holds every arc of every view to the block's own timing within 2% or 50 ps.
+
+The hand-off SDCs stand alone. Their port budgets count from the clock pin of
+the register whose arrival is nearest the block's mean register arrival, as
+the project SDCs do, and each keeps its comments.
 
 Abutment
 --------
 
 Every east pin of a chain has exactly the offset (y) and layer (Metal3) of its
 west counterpart, so the east pins of one instance meet the west pins of the
-next with no routing between them. The chain pins are 4.2 um apart from
-y = 323.82 um (run place-1). Tie the west inputs of the first instance to zero
+next with no routing between them. The 60 chain pins of each side are 4.2 um
+apart from y = 323.82 um. Tie the west inputs of the first instance to zero
 (valids low) or drive them from the chip, and take the reports from the east
 outputs of the last instance.
 
@@ -20,39 +71,137 @@ Each chain crosses an instance in exactly two cycles, so a bit crosses the row
 of four in eight cycles. Reports from upstream instances pass unchanged, and an
 instance inserts its own reports only into idle cycles.
 
+Hold across each abutment allows 0.2 ns between the neighbours' mean clock
+arrivals plus the 50 ps hold uncertainty. Every chain output changes at least
+that late after the instance's own mean clock arrival at the fast corner, and
+the views carry the early clock-to-output arcs that show it. Two abutted
+instances timed flat, with the east one's clock 0.2 ns late, hold with
++0.016 ns at the fast corner and meet setup with +7.703 ns at the slow
+corner (final-4). The closest path is ``config_out_valid`` into the next
+instance's ``config_in_valid`` register.
+
+Every macro stands 7.68 um inside the west and east die edges and 7.56 um inside
+the south and north ones, so the nearest shapes of two abutted instances are
+15.36 um apart. No shape of the chip may come closer to the die than the die
+edge itself.
+
 Clock
 -----
 
-``clk`` enters on the south edge. The chip must balance the four instances so
-that the mean clock arrival at their registers differs by at most 0.2 ns between
-neighbours. The chain registers of each instance sit at its pins, and every
-chain output changes at least 0.2 ns plus the 50 ps hold uncertainty after the
-instance's mean clock arrival at the fast corner, so that allowance is what
-keeps hold across each abutment. The Liberty views state the block's insertion
-delay at each corner. Scan shift uses the same pin at 25 MHz.
+``clk`` enters on the south edge. The block's insertion delay, from the pin to
+its register and SRAM clock pins with 5% derates, is:
+
+========  ==============  ==============  ==========
+Corner    Earliest (ns)   Latest (ns)     Run
+========  ==============  ==============  ==========
+slow      1.802           2.538           final-4
+typ       1.148           1.610           final-4
+fast      0.785           1.088           final-4
+========  ==============  ==============  ==========
+
+Skew over all 7,952 sinks is 0.515 ns at the slow corner, and the SRAM clock
+pins arrive 0.283 ns ahead of the register mean (final-4, the flow's own extraction). The views
+give the insertion as min and max clock tree path arcs at each corner. Balance
+the four instances so that their mean register arrivals differ by at most
+0.2 ns between neighbours, at every corner. Scan shift uses the same pin at
+25 MHz.
 
 Reset, strap and scan
 ---------------------
 
 ``rst_n`` is synchronous and active low, from the chip's reset tree, with
 5.0 ns of the cycle outside the block. Hold it low for at least one clock edge.
-The ports are closed for the cycles that the specification lists (section
-Clocking and reset). ``instance_id`` must be static; give each instance its
-position in the row, 0 to 3, so that packets can address it. ``scan_en`` must
-be low in functional operation. Each instance has eight scan chains,
-``scan_in[k]`` to ``scan_out[k]``.
+``instance_id`` must be static; give each instance its position in the row, 0
+to 3, so that packets can address it. ``scan_en`` must be low in functional
+operation.
+
+Each instance has eight scan chains, ``scan_in[k]`` to ``scan_out[k]``, all on
+the south edge. A high ``scan_en`` selects the scan input of every flop, opens
+every clock gate through its test enable and holds every SRAM enable off, so
+a shift neither reads nor writes a memory. Shift at 25 MHz in mode ``shift``.
+
+=====  =====  =========
+Chain  Flops  Wire (um)
+=====  =====  =========
+0      993    21,268
+1      993    19,675
+2      992    18,320
+3      992    17,270
+4      992    17,397
+5      992    17,653
+6      992    18,822
+7      992    19,709
+=====  =====  =========
+
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (run route-3). The chains are stitched by
+placement, so their order of flops follows the layout and is listed in
+``build/gilia_acq/reports/4_1_scan_chains.txt`` of the build.
+
+SRAMs
+-----
+
+The block holds six ``RM_IHPSG13_2P_1024x32_c2_bm_bist`` and two
+``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros. Their BIST ports are tied off
+(``*_BIST_EN``, ``*_BIST_CLK``, ``*_BIST_MEN``, ``*_BIST_WEN``, ``*_BIST_REN``
+and the BIST address, data and mask buses to 0), and ``A_DLY`` and ``B_DLY`` to
+1. The write masks are tied (all bits written on the ports that write), so the
+memories cannot be tested through their BIST ports from the chip.
+
+Scan does not reach the memory arrays. It tests the logic around them up to
+the macro pins, while ``scan_en`` holds the memories disabled. The arrays and
+their read and write paths are exercised only by the functional testbench, on
+RTL and on the netlists with the kit's SRAM models. No memory test runs on the
+chip.
 
 Power
 -----
 
-The block's supply pins are vertical TopMetal1 straps, VDD and VSS alternating,
-3.0 um wide at a 75.6 um pitch for each net. TopMetal2 is free above the block.
+The block's supply pins are vertical TopMetal1 straps, VDD and VSS
+alternating, 3.0 um wide at a 75.6 um pitch for each net. Metal5 straps,
+1.6 um wide at a 37.8 um pitch, run east to west under them and cross the
+SRAMs' Metal4 supply pins. TopMetal2 is free above the block.
+
 Run the chip's TopMetal2 straps east to west across the block, VDD and VSS
 alternating, each net at a pitch of 151.2 um with the first VDD strap at
-y = 37.8 um, and join them to the block's straps of the same net at every
-crossing. The block's static IR drop of at most 3% per rail is measured with
-feed points at exactly those crossings (``scripts/power_sources.py`` writes
-them), so the chip's own drop down to TopMetal2 comes on top of it.
+y = 37.8 um and the first VSS strap at y = 113.4 um, and join them to the
+block's straps of the same net at every crossing. With feed points at exactly
+those crossings the static IR drop is 0.075% on VDD and 0.063% on VSS
+(release-1), against 3% a rail, so the chip's own drop down to TopMetal2 comes
+on top of it. The block draws 88.2 mW at the typical corner on the workload run
+of the testbench (release-1).
 
-Signal routing inside the block uses Metal1 to Metal5. The chip may route over
-the block on TopMetal2 only.
+Fill and density
+----------------
+
+The GDS holds filler cells in every free row site but no metal or Activ fill,
+and sign-off did not check density. The kit's density rules are therefore the
+chip's, checked on the chip's GDS with the block's layout in it. The abstract
+blocks Metal1 to TopMetal1 over the whole block outside its pins, so your fill
+over the block must come from a fill run on the chip's layout, not from routing
+tools that read the abstract. TopMetal2 is free. The added capacitance is
+covered by the slack of the signed-off run, +1.010 ns of setup at the slow
+corner and +0.077 ns of hold at the fast corner in mode ``func`` (release-1).
+If the chip's fill over the block could take more than that, time the block
+again with its wires extracted together with the fill.
+
+DRC and LVS
+-----------
+
+Sign-off ran the kit's DRC deck and LVS on the block's GDS with the SRAMs as
+black boxes. It takes the SRAM layouts out of the GDS, compares their pins, and
+checks spacing and shorts to their metal (release-1: no DRC marker, LVS
+clean). Its marker databases therefore hold nothing inside or between the
+SRAMs.
+
+The project's own check (``make check-macro-edges``) runs the kit's main rules
+on a band 12 um either side of every macro outline of the final GDS, with the
+SRAM layouts in it, and on each SRAM layout alone. The band holds no marker
+within 1.80 um of an outline, also with the deck's extra rules (final-3). Run
+alone, the layout of each snapshot SRAM (``RM_IHPSG13_1P_512x64_c2_bm_bist``)
+carries 1,024 ``metal1_pin_Offgrid`` markers on its Metal1 pin shapes, from
+(687.48, 34.20) um of the macro on. They are the kit's, so your chip DRC will
+show them twice. The accumulator SRAM's layout alone is clean.
+
+Run your chip DRC on the GDS, which contains the SRAM layouts. For LVS at the
+top, use ``gilia_acq_lvs.v`` with the kit's SRAM and cell netlists, or treat the
+block as a black box against its LEF pins.
