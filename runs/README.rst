@@ -157,3 +157,21 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 markers, LVS clean, 0 markers along the SRAMs
      - 1,051,566
      - :doc:`signoff-3`
+   * - final-4
+     - output delay ECO in the repair stage on final-3, GDS and views
+     - +0.762 (own extraction)
+     - 0.000
+     - +0.051 fast; abutted pair +0.016
+     - 0
+     - 0 router markers, 0 open nets
+     - 1,051,566
+     - :doc:`final-4`
+   * - release-1
+     - release 1.0: sign-off of final-4 with the release bars, own checks
+     - +1.010
+     - 0.000
+     - +0.077 fast
+     - n/a
+     - 0 markers, LVS clean, 0 markers along the SRAMs
+     - 1,051,566
+     - :doc:`release-1`
