@@ -230,14 +230,15 @@ and its records.
      - The rows stand 3.78 um apart (NW.b1's 1.80 um rounded up to a row),
        taken from the main band. Every other macro edge faces a channel or
        stands 7.56 um or more inside the die edge.
-     - runs route-3 and signoff-3, and the count of markers along the SRAMs
-       (``make check-macro-edges``)
+     - runs route-3, signoff-3 and release-1, and the kit's deck along the
+       SRAMs (``make check-macro-edges``)
    * - C2
      - The mutants check catches 25 of 30, one short of the bar.
      - medium
      - The command leaves the five survivors undecided at fixed CPU limits.
-       No legal input separates them, so no test was added. Own proofs of
-       two survivors stand in where they finish.
+       No legal input separates them, so no test was added. Own k-induction
+       proofs show survivors 14 and 26 equivalent, and the pending row starts
+       with ``tool:``.
      - run mutants-3, ``tests/proofs/run_proofs.sh``
    * - C3
      - The timing views carry only the latest clock-to-output delay, 16 to
@@ -253,7 +254,7 @@ and its records.
      - medium
      - Both modes limit transitions to 1.0 ns on data and 0.5 ns on the
        clock network, and sign-off holds the data limit.
-     - runs route-3, final-3 and signoff-3 (``electrical``)
+     - runs route-3, final-3, signoff-3 and release-1 (``electrical``)
    * - C5
      - The ECO's incremental routes leave spine nets open with no router
        violation, so the last repair stage has work to do.
@@ -261,4 +262,4 @@ and its records.
      - A reproduction shows the router reworking untouched spine nets, more
        often with their non-default rule. The ECO takes the rule off, and the
        repair stage stays.
-     - run spine-cut-1, runs final-3 and signoff-3 (``parasitics``)
+     - run spine-cut-1, runs final-3 and release-1 (``parasitics``)
