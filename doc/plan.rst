@@ -437,12 +437,14 @@ pass-end word at ``report_out``, less 16 x 4,092, is 26 cycles, so
 Size
 ----
 
-The requirements estimate about 31,000 cells. Synthesis at ``COLUMNS`` = 1,024
-gives 42,086 mapped cells (run synth-1), 36% more, inside the ceiling of
-62,000. The matched filter takes 18,611 of them, mostly the 16 adder trees that
-sum 1,024 columns in one clock, and the FFT 14,584, because each of its 16 bins
-is an exact sum of eight constant products with about 1,500 pipeline flops. The
-rest of the design takes 8,891 cells. ``COLUMNS`` stays 1,024, since the
+The requirements estimate about 31,000 cells. Synthesis of the frozen RTL at
+``COLUMNS`` = 1,024 gives 42,065 cells with the eight SRAMs (run release-2,
+``reports/1_synth.txt``), 36% more, inside the ceiling of 62,000. The matched
+filter takes 18,605 of them, mostly the 16 adder trees that sum 1,024 columns in
+one clock, and the FFT 14,582, because each of its 16 bins is an exact sum of
+eight constant products with about 1,500 pipeline flops. The rest of the design
+takes 8,870 cells in the same report's unit table. The first synthesis of an
+earlier RTL (run synth-1) gave 42,086. ``COLUMNS`` stays 1,024, since the
 requirements fix one code phase per clock as the design's rate, and 512 would
 take two clocks per phase (``offset_cycles`` about 8,200 against at most 4,100).
 Nothing is padded and no function is left out to reach the estimate.

@@ -85,7 +85,8 @@ views: $(VIEWS)/$(TOP).lef $(foreach corner,$(CORNERS),$(VIEWS)/$(TOP)_$(corner)
 
 $(STAMPS)/9_views: $(BUILD)/final.gds FORCE
 	$(call stamp,$(BUILD)/final.odb $(foreach corner,$(CORNERS),$(BUILD)/final_$(corner).spef) \
-	  constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(BACKEND_TCL) flow/views.tcl flow/handoff_sdc.tcl)
+	  constraints/$(TOP)_func.sdc constraints/$(TOP)_shift.sdc $(BACKEND_TCL) flow/views.tcl flow/handoff_sdc.tcl \
+	  flow/lef_antenna.py)
 
 $(VIEWS)/$(TOP).lef: $(STAMPS)/9_views
 	$(call run,9_views,$(BACKEND_ENV) openroad -no_init -exit flow/views.tcl)

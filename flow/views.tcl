@@ -121,6 +121,11 @@ puts $handle [join $text \n]
 close $handle
 note "Abstract: $lef, obstructions on [join $layers {, }] with the pins left free"
 
+# Add each signal pin's antenna figures, and make the clock port a clock pin
+# The figures come from the final database and the cells' LEF antenna data, which only
+# OpenROAD's Python interface reads out.
+exec openroad -python flow/lef_antenna.py $build_dir/final.odb $lef $report_dir/9_views_antenna.txt >@ stdout 2>@ stderr
+
 # Write the netlists
 # The LVS netlist keeps every cell, fill included, with its supply connections.
 write_verilog -remove_cells $fill_cells $view_dir/$top.v

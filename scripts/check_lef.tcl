@@ -170,7 +170,8 @@ foreach name [lsort -dictionary [dict keys $db_pins]] {
     fail "$name is $lef_direction in the abstract and $db_direction in the database"
     continue
   }
-  if {$lef_use ne $db_use} {
+  # The clock port is a clock pin in the abstract alone, which check_lef_pins.py checks
+  if {$lef_use ne $db_use && !($lef_use eq "CLOCK" && $db_use eq "SIGNAL")} {
     fail "$name is used as $lef_use in the abstract and as $db_use in the database"
     continue
   }

@@ -16,6 +16,10 @@ CHECK_EDGE_DRC ?= $(BUILD)/checks/macro_edges
 SRAM_LEFS := $(foreach name,RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_2P_1024x32_c2_bm_bist,\
   $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(name).lef)
 
+# Abstract pins against the RTL, the clock constraint and the database
+CHECK_LEF_PINS = openroad -python scripts/check_lef_pins.py
+CHECK_LEF_PINS_ARGUMENTS = $(CHECK_ROUTED_DB) rtl/$(TOP).sv constraints/$(TOP)_func.sdc $(BUILD)/checks/lef_pins
+
 # The scan shift runs on the final netlist, or on the placed database until there is one
 CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
 
@@ -40,6 +44,7 @@ check-abutted:
 
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
+	$(CHECK_LEF_PINS) $(CHECK_VIEWS)/$(TOP).lef $(CHECK_LEF_PINS_ARGUMENTS)
 
 # Run the kit's deck along the SRAM edges and on each SRAM alone, which sign-off's DRC leaves out
 check-macro-edges:
@@ -75,7 +80,7 @@ check-faults:
 	tests/faults/clock_late_sink.tcl $(CHECK_ROUTED_DB) $(CHECK_FAULTS)/clock.odb
 	$(call expect_failure,clock,CLOCK FAIL: insertion delay,scripts/clock_report.tcl $(CHECK_FAULTS)/clock.odb $(CHECK_SPEF_SLOW))
 	tests/faults/hold_overbudget.tcl $(CHECK_ROUTED_DB) $(CHECK_FAULTS)/hold.odb
-	$(call expect_failure,hold,HOLD FAIL: hold buffers take,scripts/hold_buffers.tcl $(CHECK_FAULTS)/hold.odb)
+	$(call expect_failure,hold,HOLD FAIL: hold buffers and clock tree delay cells take,scripts/hold_buffers.tcl $(CHECK_FAULTS)/hold.odb)
 	tests/faults/scan_cut_chain.py $(CHECK_SCAN_INPUT) $(CHECK_FAULTS)/scan.v
 	$(call expect_failure,scan,never shows the pattern,scripts/scan_shift_sim.sh $(CHECK_FAULTS)/scan.v)
 	tests/faults/abutted_late_capture.py $(CHECK_NETLIST) $(CHECK_FAULTS)/abutted.v
@@ -90,6 +95,12 @@ check-faults:
 	$(call expect_failure,lef_moved,FAIL .*are not mirrored,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_moved.lef $(CHECK_ROUTED_DB))
 	tests/faults/lef_damage.py top_metal $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_top_metal.lef
 	$(call expect_failure,lef_top_metal,LEF FAIL: .*left to the chip: TopMetal2,scripts/check_lef.tcl $(CHECK_FAULTS)/lef_top_metal.lef $(CHECK_ROUTED_DB))
+	tests/faults/lef_damage.py no_gate $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_no_gate.lef
+	$(call expect_failure,lef_no_gate,LEF PINS FAIL: .* has no gate area figures,$(CHECK_LEF_PINS) $(CHECK_FAULTS)/lef_no_gate.lef $(CHECK_LEF_PINS_ARGUMENTS))
+	tests/faults/lef_damage.py no_diff $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_no_diff.lef
+	$(call expect_failure,lef_no_diff,LEF PINS FAIL: .* has no diffusion area figures,$(CHECK_LEF_PINS) $(CHECK_FAULTS)/lef_no_diff.lef $(CHECK_LEF_PINS_ARGUMENTS))
+	tests/faults/lef_damage.py metal $(CHECK_VIEWS)/$(TOP).lef $(CHECK_FAULTS)/lef_metal.lef
+	$(call expect_failure,lef_metal,LEF PINS FAIL: .* metal area on Metal3 is .* in the abstract,$(CHECK_LEF_PINS) $(CHECK_FAULTS)/lef_metal.lef $(CHECK_LEF_PINS_ARGUMENTS))
 	tests/faults/macro_edge_marker.py $(CHECK_DEF) $$(ls $(CHECK_EDGE_DRC)/edges/*.lyrdb | head -n 1) $(CHECK_FAULTS)/macro_edges.lyrdb
 	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
 	@echo "faults: every check failed on its bad input"

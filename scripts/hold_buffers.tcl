@@ -5,8 +5,11 @@ CHECK_ARGUMENTS="$*" openroad -no_init -no_splash -exit "$0"; status=$?; [ $stat
 # Budget of the plan, as a share of standard-cell area
 set budget 0.08
 
-# repair_timing -hold names every buffer that it inserts hold<N>
+# repair_timing -hold names every buffer that it inserts hold<N>. Every other delay cell
+# counts as well: on a signal net it was added for hold (the ECO's eco_output_delay<N>),
+# and on a clock net it belongs to the clock tree (clock_balance<N>, clock_delay_*).
 set hold_name {^hold[0-9]+$}
+set delay_master {*dlygate*}
 
 proc say {text} {
   puts "hold: $text"
@@ -41,7 +44,9 @@ proc area {inst} {
 set cell_area 0.0
 set cell_count 0
 set holds {}
-set other_delay_cells 0
+set named_holds 0
+set signal_delays {}
+set clock_delays {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match *decap* [$master getName]]} continue
@@ -49,11 +54,25 @@ foreach inst [$block getInsts] {
   incr cell_count
   if {[regexp $hold_name [$inst getName]]} {
     dict set holds $inst 1
-  } elseif {[string match *dlygate* [$master getName]]} {
-    incr other_delay_cells
+    incr named_holds
+  } elseif {[string match $delay_master [$master getName]]} {
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND} && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+        set on_clock 1
+      }
+    }
+    if {$on_clock} {
+      lappend clock_delays $inst
+    } else {
+      dict set holds $inst 1
+      regsub {[0-9]+$} [$inst getName] {<N>} pattern
+      dict incr signal_delays $pattern
+    }
   }
 }
-say "hold buffers are the instances named hold<N>, as repair_timing -hold names them"
+say "hold buffers are the instances named hold<N>, as repair_timing -hold names them ($named_holds),"
+say "and every other delay cell on signal nets only, whatever its name:[join [lmap {pattern count} $signal_delays {string cat " $count x $pattern"}] ,]"
 say [format "%d standard cells, %.0f um2, without fill and decap" $cell_count $cell_area]
 if {$cell_count == 0} {
   stop "the database has no standard cells"
@@ -111,13 +130,25 @@ dict for {name count} $masters {
 if {$total_count == 0} {
   say "no hold buffers in this database, which has not been through hold repair or needed none"
 }
-if {$other_delay_cells} {
-  say "note: $other_delay_cells delay cells with other names are not counted as hold buffers"
-}
 
-if {$share >= $budget} {
-  stop [format "hold buffers take %.2f%% of the cell area, the budget is under %.0f%%" [expr {100 * $share}] [expr {100 * $budget}]]
+# The clock tree's delay cells, listed apart and added for the share that includes them
+set clock_area 0.0
+set clock_masters {}
+foreach inst $clock_delays {
+  set clock_area [expr {$clock_area + [area $inst]}]
+  dict incr clock_masters [[$inst getMaster] getName]
 }
-say [format "%.2f%% of the cell area, budget under %.0f%%" [expr {100 * $share}] [expr {100 * $budget}]]
+puts [format "hold: %-22s %7d %10.0f %8.2f%%" "clock tree delay cells" [llength $clock_delays] $clock_area [expr {100 * $clock_area / $cell_area}]]
+dict for {name count} $clock_masters {
+  say "  $count x $name on clock nets"
+}
+set all_share [expr {($total_area + $clock_area) / $cell_area}]
+puts [format "hold: %-22s %7d %10.0f %8.2f%%" "total with clock tree" [expr {$total_count + [llength $clock_delays]}] [expr {$total_area + $clock_area}] [expr {100 * $all_share}]]
+
+# The budget binds the larger share, with the clock tree's delay cells
+if {$all_share >= $budget} {
+  stop [format "hold buffers and clock tree delay cells take %.2f%% of the cell area, the budget is under %.0f%%" [expr {100 * $all_share}] [expr {100 * $budget}]]
+}
+say [format "%.2f%% of the cell area without the clock tree's delay cells and %.2f%% with them, budget under %.0f%%" [expr {100 * $share}] [expr {100 * $all_share}] [expr {100 * $budget}]]
 puts "HOLD PASS"
 exit 0
