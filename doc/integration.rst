@@ -37,7 +37,50 @@ The GDS contains the layouts of the eight SRAMs and of every standard cell,
 with filler cells in the free row sites. The LEF gives the die, every signal
 pin on its layer at its place, the VDD and VSS pins on the TopMetal1 straps,
 and obstructions over Metal1 to TopMetal1 outside the pins. Nothing of the
-block is on TopMetal2. ``make check-lef`` holds the LEF to the final database.
+block is on TopMetal2. The clock pin ``clk`` is ``USE CLOCK``, and every other
+signal pin is ``USE SIGNAL`` with the direction of its RTL port. ``make
+check-lef`` holds the LEF to the RTL, the clock constraint and the final
+database.
+
+Antenna figures
+~~~~~~~~~~~~~~~
+
+Every signal pin (141, ``clk`` included) carries the LEF 5.8 antenna figures of
+its net inside the block, so that your antenna checker can weigh the wire that
+your router brings to the pin. They are written from the final database and the
+cells' own LEF antenna data.
+
+===============================  =============================================================
+Statement                        Holds
+===============================  =============================================================
+``ANTENNAMODEL OXIDE1``          The kit's one oxide model, on every pin
+``ANTENNAGATEAREA``              Gate area of every cell input on the pin's net, in um2.
+                                 Inputs only, since no output net feeds a cell input
+``ANTENNADIFFAREA``              Diffusion of the pin's driver (0.7086 um2 on every output).
+                                 No input carries one
+``ANTENNAPARTIALMETALAREA``      Area of the block's own metal on the net, each routing layer
+                                 apart: wires, via enclosures and the pin shape
+``ANTENNAPARTIALCUTAREA``        Total cut area of the net's vias, each cut layer apart
+===============================  =============================================================
+
+No side areas are given, because the kit's antenna rules are area ratios. Each
+input net reaches exactly one cell input, the input buffer or a hold buffer
+next to the pin. Its gate area is 0.1092 um2 on 65 inputs and at most 1.4508
+um2 (``clk``, the spine buffer's input). No input has an antenna diode inside
+the block, so the gate figure stands alone against your wire. The largest
+partial metal area is 24.11 um2 on ``clk`` (21.29 um2 of it on Metal4); the
+data inputs have up to 3.44 um2 (``report_in_data[1]``).
+
+Your antenna check must still cover your own wire to each pin. On Metal3 a
+minimum-width wire (0.2 um) to a 0.1092 um2 input reaches the kit's cumulative
+limit of 200 at 109.2 um, by the checker's count. OpenROAD's ``check_antennas``
+reads the gate area but leaves out the partial metal areas (run antenna-top-1).
+With the block's own metal up to Metal3 counted, as the LEF figures intend, the
+same pin reaches the limit at 99.6 um. If your checker leaves them out too,
+keep a margin of up to 32 ratio points on the data inputs, or place a diode
+or a layer change near each input pin whose wire is long. The outputs' driver
+diffusion (0.7086 um2, above the kit's 0.16 um2 step) raises their limit, and
+their own gates are those of your loads.
 
 Each Liberty view holds both modes. The functional arcs come from mode
 ``func``, in which ``scan_en`` is held low, and the arcs of ``scan_en`` come

@@ -175,3 +175,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 markers, LVS clean, 0 markers along the SRAMs
      - 1,051,566
      - :doc:`release-1`
+   * - antenna-top-1
+     - chip-level antenna check of one chain input against the abstract
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - violation past 109.2 um of Metal3, as the gate area implies
+     - n/a
+     - :doc:`antenna-top-1`
