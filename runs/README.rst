@@ -184,3 +184,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - violation past 109.2 um of Metal3, as the gate area implies
      - n/a
      - :doc:`antenna-top-1`
+   * - mutants-4
+     - mutants with signoff 1.6d, own proof of survivor 10
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - :doc:`mutants-4`

@@ -52,7 +52,7 @@ check "abutted instances" make check-abutted
 check "timing models" make check-models
 check "abstract against the database" make check-lef
 check "DRC markers along the SRAMs" make check-macro-edges
-check "own mutant proofs" bash tests/proofs/run_proofs.sh
+check "own mutant proofs" env PROOFS_SLOW=1 bash tests/proofs/run_proofs.sh
 check "own checks on bad inputs" make check-faults
 
 echo "signoff: failed: ${failures[*]:-none}"
