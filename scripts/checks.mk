@@ -69,7 +69,7 @@ define expect_failure
 	@if $(3) > $(CHECK_FAULTS)/$(1).log 2>&1; then \
 	  echo "faults: $(1) passed on its bad input"; exit 1; \
 	fi; \
-	grep -E '^[A-Z]+ FAIL:' $(CHECK_FAULTS)/$(1).log | tail -n 1; \
+	grep -E '^[A-Z][A-Z ]* FAIL:' $(CHECK_FAULTS)/$(1).log | tail -n 1; \
 	grep -q -E '$(2)' $(CHECK_FAULTS)/$(1).log || { echo "faults: $(1) failed without '$(2)'"; exit 1; }
 endef
 
