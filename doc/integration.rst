@@ -5,7 +5,9 @@ These notes are for you if you place Gilia-ACQ in the receiver chip. The chip
 abuts four instances in a row, west to east, on one sample stream. Every figure
 below names the run that gave it. The delivered layout is final-4, which is
 final-3 with five chain output delay cells swapped, signed off with the release
-bars in run release-1 from commit 2b075a0.
+bars in run release-1 from commit 2b075a0 (release 1.0). Release 1.0.1 (commit
+fd1867f, run release-2) was built again from an empty build folder with the
+same layout, and adds the antenna figures and the clock pin to the abstract.
 
 Views
 -----

@@ -193,3 +193,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`mutants-4`
+   * - release-2
+     - release 1.0.1: full build from an empty folder, sign-off with the
+       release bars, own checks
+     - +1.010
+     - 0.000
+     - +0.077 fast; abutted pair +0.016
+     - n/a
+     - 0 markers, LVS clean, 0 markers along the SRAMs
+     - 1,051,566
+     - :doc:`release-2`

@@ -11,51 +11,63 @@ a report chain. The receiver chip abuts four instances in a row on one sample
 stream, with the sample, configuration and report chains passing west to east in
 two cycles.
 
-<img src="runs/final-3_routed.png" width="300" alt="Routed Gilia-ACQ: six accumulator SRAMs in two columns, snapshot SRAMs at the south edge, logic in the main band and the centre channel">
+<img src="runs/release-2_routed.png" width="300" alt="Routed Gilia-ACQ as released (run release-2): six accumulator SRAMs in two columns, snapshot SRAMs at the south edge, logic in the main band and the centre channel">
 
-**Status: not signed off.** The third full pass was built by `make signoff` from
-a fresh clone with an empty build folder (runs route-3, final-3 and signoff-3),
-and a scripted ECO then fixed the one own check that it missed (run final-4).
-Sign-off passes every check but `mutants`, which stands in `signoff/pending` with
-a reason that starts with `tool:`: the command leaves its five surviving mutants
-undecided at fixed CPU limits, own proofs (`tests/proofs/`) show two of them
-equivalent, and no legal input separates the other three. Every own check passes
-on the final database.
+The picture shows the released layout, from run release-2.
 
-**Release 1.0** is commit 2b075a0. Its run with the release bars (release-1)
-passed 30 checks and every own check, and failed only `mutants`, whose open row
-is the `tool:` row above. Under the release bars an open item fails, so the
-verdict is SIGNOFF FAIL and the release goes ahead with that row stated.
+**Status: not signed off.** The design was built by `make signoff` from a fresh
+clone with an empty build folder (run release-2). Sign-off passes every check
+but `mutants`, which stands in `signoff/pending` with a reason that starts with
+`tool:`: the command leaves its five surviving mutants undecided at fixed CPU
+limits, own proofs (`tests/proofs/`) show three of them equivalent, and no legal
+input separates the other two. Every own check passes on the final database.
+
+**Release 1.0.1** is commit fd1867f. It adds antenna figures to every signal
+pin of the abstract and makes `clk` a clock pin. The layout, the netlists and
+the timing views are those of release 1.0. It was built from nothing, a fresh
+clone with an empty build folder, by `SIGNOFF_RELEASE=1 make signoff` (run
+release-2). Sign-off passed 29 checks and failed only `mutants`, whose open row
+is the `tool:` row above, and every own check passed once a display fault of
+`make check-faults` was fixed (fd1867f) and the command was run again on the
+same build. Under the release bars an open item fails, so the verdict is
+SIGNOFF FAIL and the release goes ahead with that row stated. `lock` had
+nothing to compare in the fresh clone and passed when run alone beside the
+locked limits.
+
+Release 1.0 is commit 2b075a0 (run release-1), with the same layout.
 
 ## Targets and results
 
-Figures are from the run named beside them (records in `runs/`), built from
-commit 2b075a0 (release 1.0). Runs route-3, final-3 and signoff-3 come from
-commit 7ceebd9, the same design before the output delay ECO. Sign-off figures
-are at the slow corner for setup and the fast corner for hold, with 5% derates.
+Figures are from the run named beside them (records in `runs/`). Run
+release-2 built release 1.0.1 from an empty build folder at commit 687fd03 and
+signed it off again at commit fd1867f, with no stage rebuilt. Its layout equals
+that of release-1 and final-4 (release 1.0). Runs route-3,
+final-3 and signoff-3 come from commit 7ceebd9, the same design before the
+output delay ECO. Sign-off figures are at the slow corner for setup and the fast
+corner for hold, with 5% derates.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | 0 ns | +1.010 ns in `func`, +22.910 ns in `shift` | release-1 |
-| Hold, fast corner, 50 ps uncertainty | 0 ns | +0.077 ns in both modes | release-1 |
-| Transition | 1.0 ns on data, 0.5 ns on clocks (plan) | no pin over, worst 0.59 ns at an SRAM input against its own 0.595 ns | release-1 |
-| Throughput | `offset_cycles` at most 4,100 | 4,093.6 (latency 26 cycles) | release-1 |
-| Cells | about 31,000, ceiling 62,000 | 42,065 synthesized (matched filter 18,611, FFT 14,584) | route-3 |
-| Outline | about 1.3 tall to wide, 56% starting utilization, die at most 4,740,000 um2 | 1,896.00 x 2,464.56 um core, 1.30, 56.00%; die 4,739,561 um2 | release-1 |
+| Setup, slow corner, 5% OCV, 0.3 ns uncertainty | 0 ns | +1.010 ns in `func`, +22.910 ns in `shift` | release-2 |
+| Hold, fast corner, 50 ps uncertainty | 0 ns | +0.077 ns in both modes | release-2 |
+| Transition | 1.0 ns on data, 0.5 ns on clocks (plan) | no pin over, worst 0.59 ns at an SRAM input against its own 0.595 ns | release-2 |
+| Throughput | `offset_cycles` at most 4,100 | 4,093.6 (latency 26 cycles) | release-2 |
+| Cells | about 31,000, ceiling 62,000 | 42,065 synthesized with the SRAMs (matched filter 18,605, FFT 14,582) | release-2 |
+| Outline | about 1.3 tall to wide, 56% starting utilization, die at most 4,740,000 um2 | 1,896.00 x 2,464.56 um core, 1.30, 56.00%; die 4,739,561 um2 | release-2 |
 | Chain latency | fixed, at most 3 cycles | 2 cycles for every bit | bench-1 |
-| Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3, in the database and the LEF | release-1 |
-| Bit-exact against the model | every report | every bench run on RTL and both netlists | release-1 |
-| Clock insertion | at most 2.7 ns | 2.600 ns | release-1 |
-| Clock skew | at most 0.6 ns | 0.515 ns over registers and SRAM clock pins | release-1 |
-| SRAM clock pins ahead of the register mean | about 0.3 ns | 0.283 ns | final-4 |
-| Hold buffers | under 8% of cell area | 3.25% (0.56% at memory inputs) | release-1 |
-| Hold across two abutted instances, fast corner | 0 ns | +0.016 ns | release-1 |
-| Timing models against the block's STA | within 2% or 50 ps, early and late arcs | 476 arc edges a view and corner, none over; closest margins 0.024, 0.033 and 0.042 ns at slow, typ and fast | release-1 |
-| Static IR drop | 3% per rail | 0.075% VDD, 0.063% VSS | release-1 |
-| DRC, LVS | clean | both clean with the SRAMs as black boxes; 0 kit deck markers along the eight SRAM outlines | release-1 |
-| Power | no limit | 88.2 mW on the workload run | release-1 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:`), 19 of 20 in control | release-1 (run again alone) |
-| Coverage | 90% lines and branches | 100% of lines, 99.5% of branches | release-1 |
+| Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3, in the database and the LEF | release-2 |
+| Bit-exact against the model | every report | every bench run on RTL and both netlists | release-2 |
+| Clock insertion | at most 2.7 ns | 2.600 ns | release-2 |
+| Clock skew | at most 0.6 ns | 0.515 ns over registers and SRAM clock pins | release-2 |
+| SRAM clock pins ahead of the register mean | about 0.3 ns | 0.283 ns | release-2 |
+| Hold buffers | under 8% of cell area | 3.26% with the ECO's 5 output delay cells (0.56% at memory inputs); 3.55% with the clock tree's 207 delay cells too | release-2 |
+| Hold across two abutted instances, fast corner | 0 ns | +0.016 ns | release-2 |
+| Timing models against the block's STA | within 2% or 50 ps, early and late arcs | 476 arc edges a view and corner, none over; closest margins 0.024, 0.033 and 0.042 ns at slow, typ and fast | release-2 |
+| Static IR drop | 3% per rail | 0.075% VDD, 0.063% VSS | release-2 |
+| DRC, LVS | clean | both clean with the SRAMs as black boxes; 0 kit deck markers along the eight SRAM outlines | release-2 |
+| Power | no limit | 88.2 mW on the workload run | release-2 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:`), 19 of 20 in control | release-2, mutants-4 |
+| Coverage | 90% lines and branches | 100% of lines, 99.5% of branches | release-2 |
 
 The design is one level, so flat timing across a hierarchy does not apply.
 
@@ -75,7 +87,7 @@ which is the project's sign-off and is not part of this repository.
 | `make views` | The hand-off views in `build/gilia_acq/views` (see the integration notes) |
 | `make signoff` | Rebuilds everything from a clean checkout to GDS and views, then runs `signoff` and every own check (`scripts/signoff_all.sh`); it takes hours. `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars |
 | `make checks`, `make check-faults` | The own checks, and each of them on its bad input |
-| `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of two mutants that `signoff` leaves undecided |
+| `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants that `signoff` leaves undecided; `PROOFS_SLOW=1` also runs the slow bad input of one of them |
 | `python3 tests/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` with the reference model |
 | `bash scripts/xprop_check.sh` | Four-state reset check in Icarus |
 
@@ -101,18 +113,25 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
 
 - `signoff` `mutants`: 25 of 30 caught in the main draw, 26 needed. The command's
   equivalence proof and idle-pin analysis of each survivor are cut at fixed CPU
-  limits that `patience` does not raise, so all five are undecided (run
-  mutants-3). Own k-induction proofs show survivors 14 and 26 equivalent, under
-  two input assumptions that are argued, not proved. Survivor 10 (an idle memory
-  enable) has no own proof, and 19 and 20 (the accumulator's saturation) are
-  unreachable by argument. The pending row starts with `tool:`, and
-  `tests/proofs/run_proofs.sh` stands in for it, in CI and in `make signoff`.
+  limits that `patience` does not raise, so all five are undecided (runs
+  mutants-3 and mutants-4, the second with signoff 1.6d). Own k-induction proofs
+  show survivors 10, 14 and 26 equivalent, under three input assumptions that
+  are argued, not proved, and survivor 10's proof uses a 4-word model of the
+  SRAM whose soundness at depth 1 is argued too. Survivors 19 and 20 (the
+  accumulator's saturation) are unreachable by argument. The pending row starts
+  with `tool:`, and `tests/proofs/run_proofs.sh` stands in for it, in CI and in
+  `make signoff`. CI skips survivor 10's bad input, which takes 5 to 8 minutes,
+  and says so; `make signoff` runs it.
 - The router's incremental detailed routes leave untouched spine nets open with
   no violation (run spine-cut-1). The ECO takes the spine's non-default rule off,
   which makes it rarer, and the repair stage finds and routes the rest. The
   cause inside the router was not traced.
-- The LEF carries no antenna areas on its pins, since OpenROAD's abstract writer
-  gives none.
+- OpenROAD's `check_antennas` reads the abstract's gate areas but leaves out its
+  partial metal areas (run antenna-top-1), so at the chip it reports ratios on
+  block inputs up to about 32 points low. The integration notes say how to allow
+  for it. The abstract's antenna figures were checked against the database and
+  read back in OpenROAD, and one chain input was tried at a small top; the
+  kit's antenna deck was not run on such a top.
 - Sign-off's DRC leaves the SRAMs out. The own check runs the kit's main rules
   along their edges and on each SRAM alone, without the deck's extra rules (a
   run with them on final-3 also found nothing along the edges). The snapshot
