@@ -51,7 +51,9 @@
       "+test=packet_reset",
       "+test=config",
       "+test=queue",
-      "+test=drain"
+      "+test=drain",
+      "+test=capture_rate",
+      "+test=idle"
     ]
   },
   "spec": "doc/plan.rst",

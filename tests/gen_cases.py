@@ -16,6 +16,8 @@ import gilia_model as model  # noqa: E402
 
 CASES = ROOT / "tests" / "cases"
 LANE_RATE = 3.069e6
+SAMPLE_RATE = 2 * LANE_RATE
+CLOCK_HZ = 100e6
 BIN_HZ = LANE_RATE / (16 * 128)
 SUBSAMPLES = 4
 LABEL_CHARS = 24
@@ -253,6 +255,16 @@ class Stimulus:
             self.flits[k] = (flit, last)
             k += 1 + gap
         return k - gap
+
+    def paced_samples(self, cycle, data, rate_hz=SAMPLE_RATE):
+        """Drive sample k at the edge nearest cycle + k * CLOCK_HZ / rate_hz and return the edge of the next one."""
+        spacing = CLOCK_HZ / rate_hz
+        for index, value in enumerate(data):
+            k = cycle + math.floor(index * spacing + 0.5)
+            self.grow(k + 1)
+            self.sample_mode[k] = 1
+            self.sample_data[k] = int(value)
+        return cycle + math.floor(len(data) * spacing + 0.5)
 
     def idle(self, cycle, length):
         self.grow(cycle + length)
@@ -950,7 +962,68 @@ def run_drain():
     return stim
 
 
-RUNS = [run_workload, run_order, run_wipeoff, run_reset, run_packet_reset, run_config, run_queue, run_drain]
+def run_capture_rate():
+    stim = Stimulus("capture_rate", 1, "capture at 6.138 Msps")
+    me = stim.instance_id
+    code = gold_code(5)
+    phase = 248
+    entry = 4
+    word = nco_word(-6000.0)
+    doppler = -6000.0 - 2600.0
+    signal = build_signal([Component(code, phase, doppler, 1.5, delay=0.25)], model.SNAPSHOT_SAMPLES, 1.6, 18)
+    threshold = threshold_for(signal, code, [word], 0.3)
+    print(f"  threshold {threshold}")
+
+    cycle = stim.reset(0, 6)
+    stim.label(cycle + 2, "configure one entry")
+    cycle = configure(stim, cycle + 2, me, code, threshold, [(entry, word, True)])
+    stim.label(cycle + 2, "start")
+    cycle = stim.send(cycle + 2, start(me))
+
+    # Pace as many samples as the stimulus lines allow, at two lines each, and keep 32 lines for the rest.
+    paced = (DEPTHS["stim"] - 32) // 2
+    stim.label(cycle + 4, "capture at 6.138 Msps")
+    cycle = stim.paced_samples(cycle + 4, signal[:paced])
+    print(f"  {paced} paced samples end at edge {cycle}")
+
+    # Finish the capture at full rate and search the single entry, so that the paced capture is judged through
+    # the model's reports and the maximum as built. One entry keeps the run near 80,000 cycles.
+    stim.label(cycle, "capture at full rate")
+    cycle = stim.samples(cycle, signal[paced:])
+    record = pass_record(stim)
+    if record.capture_end != cycle - 1:
+        raise SystemExit(f"capture_rate: capture ends at edge {record.capture_end}, last sample at edge {cycle - 1}")
+    _, last = search_end(record)
+    stim.label(cycle, "search one entry")
+    stim.idle(cycle, last - cycle + 60)
+    stim.checks.append({"pass": 0, "entry": entry, "phase": phase, "bin": physical_bin(doppler, word)})
+    confirm_float(signal, word, code, phase, physical_bin(doppler, word), stim.name)
+    return stim
+
+
+def run_idle():
+    stim = Stimulus("idle", 3, "idle after configuration")
+    me = stim.instance_id
+    code = gold_code(8)
+    words = [nco_word(-52500 + 15000 * e) for e in range(8)]
+
+    cycle = stim.reset(0, 6)
+    stim.label(cycle + 2, "configure")
+    cycle = configure(stim, cycle + 2, me, code, 1500, [(e, words[e], True) for e in range(8)])
+    stim.label(cycle + 2, "idle")
+    cycle = stim.idle(cycle + 2, 30000)
+
+    # End with a reuse START, which must be refused for want of a snapshot alone. Any other cause would show that
+    # the code, threshold or entries were lost in the idle stretch.
+    stim.label(cycle, "reuse start after idle")
+    after = stim.send(cycle, start(me, reuse=True))
+    stim.error_words.append((cycle, after + 20, [(model.NO_SNAPSHOT, 1)], "reuse start after idle"))
+    stim.idle(after, 30)
+    return stim
+
+
+RUNS = [run_workload, run_order, run_wipeoff, run_reset, run_packet_reset, run_config, run_queue, run_drain,
+        run_capture_rate, run_idle]
 
 
 def main():
