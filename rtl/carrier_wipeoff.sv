@@ -83,18 +83,13 @@ module carrier_wipeoff (
   logic signed [8:0] rotated_q;
   logic sign_clk;
 
+  logic [5:0] control;
+  logic [5:0] control_next;
+  logic control_enable;
+  logic control_clock;
+
   // Step the phase (stage 1)
   assign slot_start = lane_index == 12'd0;
-
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      phase_valid <= 1'b0;
-      phase_window_valid <= 1'b0;
-    end else begin
-      phase_valid <= lane_valid;
-      phase_window_valid <= lane_window_valid;
-    end
-  end
 
   clock_gate u_phase_gate (
     .clk         (clk),
@@ -132,16 +127,6 @@ module carrier_wipeoff (
   // Look up the table (stage 2)
   assign table_index = phase[31:27];
 
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      table_valid <= 1'b0;
-      table_window_valid <= 1'b0;
-    end else begin
-      table_valid <= phase_valid;
-      table_window_valid <= phase_window_valid;
-    end
-  end
-
   clock_gate u_table_gate (
     .clk         (clk),
     .enable      (phase_valid),
@@ -163,16 +148,6 @@ module carrier_wipeoff (
   assign rotated_i = 9'(sample_i) * 9'(cosine) + 9'(sample_q) * 9'(sine);
   assign rotated_q = 9'(sample_q) * 9'(cosine) - 9'(sample_i) * 9'(sine);
 
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      sample_valid <= 1'b0;
-      window_valid <= 1'b0;
-    end else begin
-      sample_valid <= table_valid;
-      window_valid <= table_window_valid;
-    end
-  end
-
   clock_gate u_sign_gate (
     .clk         (clk),
     .enable      (table_valid),
@@ -185,6 +160,31 @@ module carrier_wipeoff (
     sample_sign_q <= rotated_q < 9'sd0;
     window_tag <= table_tag;
   end
+
+  // Clock the stage valids only when one of them changes
+  assign control = {phase_valid, phase_window_valid, table_valid, table_window_valid, sample_valid, window_valid};
+  assign control_next = (reset | flush) ? '0 : {lane_valid, lane_window_valid, phase_valid, phase_window_valid,
+                                                table_valid, table_window_valid};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {phase_valid, phase_window_valid, table_valid, table_window_valid, sample_valid, window_valid} <= control_next;
+  end
+
+  // Check the control gate against the next state and the lane valids
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !lane_valid && !lane_window_valid && control == '0));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

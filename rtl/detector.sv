@@ -62,6 +62,16 @@ module detector (
 
   logic [1:0] end_step;
   logic       aborted;
+  logic       aborted_clock;
+
+  logic       held_judge_next;
+  logic       held_marker_next;
+  logic       judged_any_next;
+  logic [1:0] end_step_next;
+  logic [4:0] control;
+  logic [4:0] control_next;
+  logic       control_enable;
+  logic       control_clock;
 
   // Reduce 16 bins to four, lower bin on a tie
   always_comb begin
@@ -101,15 +111,8 @@ module detector (
     held_bin <= quad_bin;
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      held_judge <= 1'b0;
-      held_marker <= 1'b0;
-    end else begin
-      held_judge <= final_valid & ~flush & (final_tag.round == 2'd2);
-      held_marker <= final_valid & ~flush & final_tag.entry_first;
-    end
-  end
+  assign held_judge_next = ~reset & final_valid & ~flush & (final_tag.round == 2'd2);
+  assign held_marker_next = ~reset & final_valid & ~flush & final_tag.entry_first;
 
   // Finish the window maximum
   always_comb begin
@@ -136,11 +139,13 @@ module detector (
   assign new_maximum = judge & (~judged_any | (window_sum > maximum_sum));
 
   // Track the pass maximum
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset | pass_start) begin
-      judged_any <= 1'b0;
+      judged_any_next = 1'b0;
     end else if (judge) begin
-      judged_any <= 1'b1;
+      judged_any_next = 1'b1;
+    end else begin
+      judged_any_next = judged_any;
     end
   end
 
@@ -162,20 +167,45 @@ module detector (
   // Step through the end of the pass
   // An accepted abort starts the same sequence. end_begun then stays high until PASS_END, so
   // the sequencer ignores a second ABORT while the end words are being queued.
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      end_step <= 2'd0;
+      end_step_next = 2'd0;
     end else if (last_judged | abort_end) begin
-      end_step <= 2'd1;
+      end_step_next = 2'd1;
     end else if (end_step != 2'd0) begin
-      end_step <= end_step + 2'd1;
+      end_step_next = end_step + 2'd1;
+    end else begin
+      end_step_next = end_step;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (last_judged | abort_end) begin
-      aborted <= abort_end;
-    end
+  clock_gate u_aborted_gate (
+    .clk         (clk),
+    .enable      (last_judged | abort_end),
+    .test_enable (scan_en),
+    .gated_clk   (aborted_clock)
+  );
+
+  always_ff @(posedge aborted_clock) begin
+    aborted <= abort_end;
+  end
+
+  // Clock the control registers only when one of them changes
+  // With no window held, no start, no abort and no end sequence, the gate stays closed
+  // through idle, capture and fill.
+  assign control = {held_judge, held_marker, judged_any, end_step};
+  assign control_next = {held_judge_next, held_marker_next, judged_any_next, end_step_next};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {held_judge, held_marker, judged_any, end_step} <= control_next;
   end
 
   assign end_begun = end_step != 2'd0;
@@ -214,6 +244,18 @@ module detector (
       end
     endcase
   end
+
+  // Check the gates against the next state and the window valids
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !final_valid && !held_judge && !held_marker && end_step == 2'd0 && !pass_start && !abort_end));
+  aborted_gate: assert property (@(posedge clk) disable iff (scan_en || reset)
+    $past(last_judged | abort_end) -> aborted == $past(abort_end));
+  aborted_gate_open: assert property (@(posedge aborted_clock) disable iff (scan_en)
+    last_judged | abort_end);
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

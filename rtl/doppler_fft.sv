@@ -46,22 +46,25 @@ module doppler_fft (
   gilia_pkg::window_tag_t fold_tag;
   gilia_pkg::window_tag_t product_tag;
   gilia_pkg::window_tag_t sum_tag;
+  logic [4:0]             control;
+  logic [4:0]             control_next;
+  logic                   control_enable;
+  logic                   control_clock;
 
-  // Valids of every stage
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      input_valid <= 1'b0;
-      fold_valid <= 1'b0;
-      product_valid <= 1'b0;
-      sum_valid <= 1'b0;
-      bin_valid <= 1'b0;
-    end else begin
-      input_valid <= partial_valid;
-      fold_valid <= input_valid;
-      product_valid <= fold_valid;
-      sum_valid <= product_valid;
-      bin_valid <= sum_valid;
-    end
+  // Valids of every stage, clocked only when one changes
+  assign control = {input_valid, fold_valid, product_valid, sum_valid, bin_valid};
+  assign control_next = (reset || flush) ? '0 : {partial_valid, input_valid, fold_valid, product_valid, sum_valid};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {input_valid, fold_valid, product_valid, sum_valid, bin_valid} <= control_next;
   end
 
   clock_gate u_input_gate (
@@ -376,6 +379,14 @@ module doppler_fft (
     end
     bin_tag <= sum_tag;
   end
+
+  // Check the control gate against the next state and the partial valid
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !partial_valid && control == '0));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

@@ -45,11 +45,12 @@ module gilia_acq (
   reset_stage #(
     .COPIES (12)
   ) u_reset (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .reset ({reset_queue, reset_detector, reset_accumulator, reset_fft,
-             reset_matched_filter, reset_wipeoff, reset_snapshot, reset_sequencer,
-             reset_decoder, reset_report_chain, reset_config_chain, reset_sample_chain})
+    .clk     (clk),
+    .scan_en (scan_en),
+    .rst_n   (rst_n),
+    .reset   ({reset_queue, reset_detector, reset_accumulator, reset_fft,
+               reset_matched_filter, reset_wipeoff, reset_snapshot, reset_sequencer,
+               reset_decoder, reset_report_chain, reset_config_chain, reset_sample_chain})
   );
 
   // Sample chain

@@ -43,6 +43,10 @@ module matched_filter #(
   gilia_pkg::window_tag_t tag_in;
   gilia_pkg::window_tag_t tag_line;
   gilia_pkg::window_tag_t tag_count;
+  logic [3:0]             control;
+  logic [3:0]             control_next;
+  logic                   control_enable;
+  logic                   control_clock;
 
   // Hold the new sample for the shift
   clock_gate u_entry_gate (
@@ -87,19 +91,20 @@ module matched_filter #(
   logic [1:0] unused_chain_end;
   assign unused_chain_end = {chain_i[SEGMENTS], chain_q[SEGMENTS]};
 
-  // Track window valids alongside the segments
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      window_in_valid <= 1'b0;
-      line_valid <= 1'b0;
-      count_valid <= 1'b0;
-      partial_valid <= 1'b0;
-    end else begin
-      window_in_valid <= window_valid;
-      line_valid <= window_in_valid;
-      count_valid <= line_valid;
-      partial_valid <= count_valid;
-    end
+  // Track window valids alongside the segments, clocked only when one changes
+  assign control = {window_in_valid, line_valid, count_valid, partial_valid};
+  assign control_next = (reset || flush) ? '0 : {window_valid, window_in_valid, line_valid, count_valid};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {window_in_valid, line_valid, count_valid, partial_valid} <= control_next;
   end
 
   // Carry the tags with their windows
@@ -146,6 +151,14 @@ module matched_filter #(
   always_ff @(posedge tag_out_clock) begin
     partial_tag <= tag_count;
   end
+
+  // Check the control gate against the next state and the window valid
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !window_valid && control == '0));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

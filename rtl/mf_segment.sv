@@ -46,22 +46,25 @@ module mf_segment #(
   logic [ACTIVE_TAPS-1:0] code;
   logic [ACTIVE_TAPS-1:0] agree_i;
   logic [ACTIVE_TAPS-1:0] agree_q;
+  logic [4:0]             control;
+  logic [4:0]             control_next;
+  logic                   control_enable;
+  logic                   control_clock;
 
-  // Register the broadcast controls next to the segment
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      shift_q <= 1'b0;
-      window_q <= 1'b0;
-      line_valid_q <= 1'b0;
-      count_valid_q <= 1'b0;
-      code_write_q <= 1'b0;
-    end else begin
-      shift_q <= sample_valid;
-      window_q <= window_valid;
-      line_valid_q <= window_q;
-      count_valid_q <= line_valid_q;
-      code_write_q <= code_write;
-    end
+  // Register the broadcast controls next to the segment, clocked only when one changes
+  assign control = {shift_q, window_q, line_valid_q, count_valid_q, code_write_q};
+  assign control_next = (reset || flush) ? '0 : {sample_valid, window_valid, window_q, line_valid_q, code_write};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {shift_q, window_q, line_valid_q, count_valid_q, code_write_q} <= control_next;
   end
 
   clock_gate u_code_bus_gate (
@@ -143,6 +146,16 @@ module mf_segment #(
     .agree        (agree_q),
     .sum          (sum_q)
   );
+
+  // Check the gates against the next state and the broadcast valids
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !sample_valid && !window_valid && !code_write && control == '0));
+  line_holds: assert property (@(posedge clk) disable iff (scan_en)
+    $past(!shift_q) -> tap_i == $past(tap_i) && tap_q == $past(tap_q));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

@@ -35,24 +35,13 @@ module noncoherent_accumulator (
   logic [12:0]            total [16];
   logic [WORD_BITS-1:0]   sum_word;
   logic [WORD_BITS-1:0]   final_word;
+  logic [7:0]             control;
+  logic [7:0]             control_next;
+  logic                   control_enable;
+  logic                   control_clock;
 
   // Rounds 1 and 2 read the stored sums
   assign issue_read = bin_valid && (bin_tag.round == 2'd1 || bin_tag.round == 2'd2);
-
-  // Valids of every stage
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      address_valid <= 1'b0;
-      read_valid <= 1'b0;
-      add_valid <= 1'b0;
-      final_valid <= 1'b0;
-    end else begin
-      address_valid <= bin_valid;
-      read_valid <= address_valid;
-      add_valid <= read_valid;
-      final_valid <= add_valid;
-    end
-  end
 
   // Delay the magnitudes by the read latency
   clock_gate u_address_gate (
@@ -112,18 +101,23 @@ module noncoherent_accumulator (
   logic       read_address_clock;
   logic       write_address_clock;
 
-  always_ff @(posedge clk) begin
-    if (reset || flush) begin
-      read_enable_q <= 1'b0;
-      capture_q <= 1'b0;
-      read_done_q <= 1'b0;
-      write_enable_q <= 1'b0;
-    end else begin
-      read_enable_q <= issue_read;
-      capture_q <= read_enable_q;
-      read_done_q <= capture_q;
-      write_enable_q <= add_writes;
-    end
+  // Step the stage valids and port controls, clocked only when one changes
+  assign control = {address_valid, read_valid, add_valid, final_valid,
+                    read_enable_q, capture_q, read_done_q, write_enable_q};
+  assign control_next = (reset || flush) ? '0 : {bin_valid, address_valid, read_valid, add_valid,
+                                                 issue_read, read_enable_q, capture_q, add_writes};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {address_valid, read_valid, add_valid, final_valid, read_enable_q, capture_q, read_done_q, write_enable_q}
+      <= control_next;
   end
 
   clock_gate u_read_address_gate (
@@ -214,6 +208,14 @@ module noncoherent_accumulator (
   end
 
   assign final_sum = final_word;
+
+  // Check the control gate against the next state and the bin valid
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !bin_valid && control == '0));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

@@ -76,6 +76,15 @@ module pass_sequencer (
   logic window_entry_first;
   logic window_pass_last;
 
+  state_t state_next;
+  logic   snapshot_valid_next;
+  logic   replay_valid_next;
+  logic   replay_window_valid_next;
+  logic [4:0] control;
+  logic [4:0] control_next;
+  logic   control_enable;
+  logic   control_clock;
+
   // Count the entries to search
   assign start_mask = entry_loaded & entry_enable;
 
@@ -127,49 +136,71 @@ module pass_sequencer (
   assign reaches_pass_last = (replay_index == LAST_WINDOW_INDEX - 12'd1) & replay_lane & ~|entry_remaining;
 
   // Step the state and flags
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      state <= IDLE;
+      state_next = IDLE;
     end else if (flush) begin
-      state <= DRAIN;
+      state_next = DRAIN;
     end else if (pass_end_written) begin
-      state <= IDLE;
+      state_next = IDLE;
     end else if (capture_begin) begin
-      state <= CAPTURE;
+      state_next = CAPTURE;
     end else if (replay_begin) begin
-      state <= SEARCH;
+      state_next = SEARCH;
     end else if (replay_over) begin
-      state <= DRAIN;
+      state_next = DRAIN;
+    end else begin
+      state_next = state;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      snapshot_valid <= 1'b0;
+      snapshot_valid_next = 1'b0;
     end else if (capture_begin) begin
-      snapshot_valid <= 1'b0;
+      snapshot_valid_next = 1'b0;
     end else if (capture_finished & ~flush) begin
-      snapshot_valid <= 1'b1;
+      snapshot_valid_next = 1'b1;
+    end else begin
+      snapshot_valid_next = snapshot_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_comb begin
+    replay_valid_next = replay_valid;
+    replay_window_valid_next = replay_window_valid;
     if (reset | flush) begin
-      replay_valid <= 1'b0;
-      replay_window_valid <= 1'b0;
+      replay_valid_next = 1'b0;
+      replay_window_valid_next = 1'b0;
     end else begin
       if (replay_begin) begin
-        replay_valid <= 1'b1;
+        replay_valid_next = 1'b1;
       end else if (replay_over) begin
-        replay_valid <= 1'b0;
+        replay_valid_next = 1'b0;
       end
 
       if (replay_valid & opens_window) begin
-        replay_window_valid <= 1'b1;
+        replay_window_valid_next = 1'b1;
       end else if (closes_window) begin
-        replay_window_valid <= 1'b0;
+        replay_window_valid_next = 1'b0;
       end
     end
+  end
+
+  // Clock the state and flags only when one of them changes
+  assign control = {state, snapshot_valid, replay_valid, replay_window_valid};
+  assign control_next = {state_next, snapshot_valid_next, replay_valid_next, replay_window_valid_next};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {state, snapshot_valid, replay_valid, replay_window_valid} <= control_next;
   end
 
   // Step the replay counters and tags
@@ -226,6 +257,14 @@ module pass_sequencer (
     replay_tag.round = window_round;
     replay_tag.phase = window_phase;
   end
+
+  // Check the control gate against the next state and the requests
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && state == IDLE && !start_request && !abort_request && !replay_valid && !replay_window_valid));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

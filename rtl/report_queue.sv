@@ -50,6 +50,17 @@ module report_queue (
   logic [8:0] base_count;
   logic [8:0] error_total;
 
+  logic [4:0]  free_count_next;
+  logic [3:0]  write_pointer_next;
+  logic [3:0]  read_pointer_next;
+  logic [3:0]  reserve_next;
+  logic [13:0] dropped_count_next;
+  logic        pending_valid_next;
+  logic [31:0] control;
+  logic [31:0] control_next;
+  logic        control_enable;
+  logic        control_clock;
+
   // Drop a crossing when only the reserve is left
   assign crossing_blocked = free_count <= {1'b0, reserve};
   assign crossing_dropped = word_valid & word_is_crossing & crossing_blocked;
@@ -60,39 +71,31 @@ module report_queue (
   assign queue_read = insert_taken & ~pending_valid;
 
   // Move the pointers and count free words
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      write_pointer <= 4'd0;
-      read_pointer <= 4'd0;
-      free_count <= 5'd16;
+      write_pointer_next = 4'd0;
+      read_pointer_next = 4'd0;
+      free_count_next = 5'd16;
     end else begin
-      if (queue_write) begin
-        write_pointer <= write_pointer + 4'd1;
-      end
-      if (queue_read) begin
-        read_pointer <= read_pointer + 4'd1;
-      end
-      free_count <= free_count + 5'(queue_read) - 5'(queue_write);
+      write_pointer_next = write_pointer + 4'(queue_write);
+      read_pointer_next = read_pointer + 4'(queue_read);
+      free_count_next = free_count + 5'(queue_read) - 5'(queue_write);
     end
   end
 
   assign queue_free = free_count;
 
   // Count the reserve and dropped crossings
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (reset) begin
-      reserve <= 4'd0;
-      dropped_count <= 14'd0;
+      reserve_next = 4'd0;
+      dropped_count_next = 14'd0;
     end else if (pass_start) begin
-      reserve <= pass_entry_count + 4'd3;
-      dropped_count <= 14'd0;
+      reserve_next = pass_entry_count + 4'd3;
+      dropped_count_next = 14'd0;
     end else begin
-      if (queue_write & ~word_is_crossing) begin
-        reserve <= reserve - 4'd1;
-      end
-      if (crossing_dropped & (dropped_count != 14'h3fff)) begin
-        dropped_count <= dropped_count + 14'd1;
-      end
+      reserve_next = reserve - 4'(queue_write & ~word_is_crossing);
+      dropped_count_next = dropped_count + 14'(crossing_dropped & (dropped_count != 14'h3fff));
     end
   end
 
@@ -129,12 +132,23 @@ module report_queue (
   assign base_count = pending_kept ? {1'b0, pending_count} : 9'd0;
   assign error_total = base_count + 9'(error_events);
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      pending_valid <= 1'b0;
-    end else begin
-      pending_valid <= pending_kept | error_event;
-    end
+  assign pending_valid_next = ~reset & (pending_kept | error_event);
+
+  // Clock the pointers, counts and pending flag only when one of them changes
+  assign control = {write_pointer, read_pointer, free_count, reserve, dropped_count, pending_valid};
+  assign control_next = {write_pointer_next, read_pointer_next, free_count_next, reserve_next, dropped_count_next,
+                         pending_valid_next};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {write_pointer, read_pointer, free_count, reserve, dropped_count, pending_valid} <= control_next;
   end
 
   clock_gate u_pending_gate (
@@ -164,6 +178,14 @@ module report_queue (
       insert_data = {instance_id, head_word};
     end
   end
+
+  // Check the control gate against the next state and the report traffic
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !word_valid && !insert_taken && !pass_start && !error_valid && !start_error_valid));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->

@@ -66,6 +66,19 @@ module snapshot_buffer (
 
   logic lane_clk;
 
+  logic write_strobe_next;
+  logic capture_done_next;
+  logic stage1_valid_next;
+  logic stage1_window_valid_next;
+  logic stage2_valid_next;
+  logic stage2_window_valid_next;
+  logic lane_valid_next;
+  logic lane_window_valid_next;
+  logic [7:0] control;
+  logic [7:0] control_next;
+  logic control_enable;
+  logic control_clock;
+
   // Count accepted samples
   // Refuse samples in the capture_done cycle, where capture_enable is still high.
   assign capture_accept = capture_enable & sample_valid & ~capture_done & ~flush;
@@ -117,15 +130,8 @@ module snapshot_buffer (
   end
 
   // Write both lanes once the odd lane completes its word
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      write_strobe <= 1'b0;
-      capture_done <= 1'b0;
-    end else begin
-      write_strobe <= capture_accept & capture_lane & word_complete;
-      capture_done <= capture_accept & capture_last;
-    end
-  end
+  assign write_strobe_next = ~reset & capture_accept & capture_lane & word_complete;
+  assign capture_done_next = ~reset & capture_accept & capture_last;
 
   // The count has already stepped to the next word, and word 0 after the wrap gives 511.
   assign write_address = capture_word - 9'd1;
@@ -157,15 +163,8 @@ module snapshot_buffer (
   );
 
   // Register the request (stage 1)
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      stage1_valid <= 1'b0;
-      stage1_window_valid <= 1'b0;
-    end else begin
-      stage1_valid <= replay_valid;
-      stage1_window_valid <= replay_window_valid;
-    end
-  end
+  assign stage1_valid_next = ~(reset | flush) & replay_valid;
+  assign stage1_window_valid_next = ~(reset | flush) & replay_window_valid;
 
   clock_gate u_stage1_gate (
     .clk         (clk),
@@ -199,15 +198,8 @@ module snapshot_buffer (
   end
 
   // Register the word (stage 2)
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      stage2_valid <= 1'b0;
-      stage2_window_valid <= 1'b0;
-    end else begin
-      stage2_valid <= stage1_valid;
-      stage2_window_valid <= stage1_window_valid;
-    end
-  end
+  assign stage2_valid_next = ~(reset | flush) & stage1_valid;
+  assign stage2_window_valid_next = ~(reset | flush) & stage1_window_valid;
 
   clock_gate u_stage2_gate (
     .clk         (clk),
@@ -226,14 +218,26 @@ module snapshot_buffer (
   // Select the byte (stage 3)
   assign selected_word = stage2_lane ? held_word[1] : held_word[0];
 
-  always_ff @(posedge clk) begin
-    if (reset | flush) begin
-      lane_valid <= 1'b0;
-      lane_window_valid <= 1'b0;
-    end else begin
-      lane_valid <= stage2_valid;
-      lane_window_valid <= stage2_window_valid;
-    end
+  assign lane_valid_next = ~(reset | flush) & stage2_valid;
+  assign lane_window_valid_next = ~(reset | flush) & stage2_window_valid;
+
+  // Clock the strobes and valids only when one of them changes
+  assign control = {write_strobe, capture_done, stage1_valid, stage1_window_valid, stage2_valid,
+                    stage2_window_valid, lane_valid, lane_window_valid};
+  assign control_next = {write_strobe_next, capture_done_next, stage1_valid_next, stage1_window_valid_next,
+                         stage2_valid_next, stage2_window_valid_next, lane_valid_next, lane_window_valid_next};
+  assign control_enable = reset | (control_next != control);
+
+  clock_gate u_control_gate (
+    .clk         (clk),
+    .enable      (control_enable),
+    .test_enable (scan_en),
+    .gated_clk   (control_clock)
+  );
+
+  always_ff @(posedge control_clock) begin
+    {write_strobe, capture_done, stage1_valid, stage1_window_valid, stage2_valid, stage2_window_valid,
+     lane_valid, lane_window_valid} <= control_next;
   end
 
   clock_gate u_lane_gate (
@@ -249,6 +253,14 @@ module snapshot_buffer (
     lane_entry <= stage2_entry;
     lane_tag <= stage2_tag;
   end
+
+  // Check the control gate against the next state and the sample and replay valids
+  control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
+    $past(reset || control_next != control) -> control == $past(control_next));
+  control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
+    reset || control_next != control);
+  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
+    !(!reset && !capture_accept && !replay_valid && !replay_window_valid && control == '0));
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->
