@@ -12,6 +12,7 @@ module detector (
   input  gilia_pkg::window_tag_t           final_tag,
   input  logic [gilia_pkg::BINS-1:0][11:0] final_sum,
   output logic                             word_valid,
+  output logic                             word_possible,
   output logic [29:0]                      word,
   output logic                             word_is_crossing,
   output logic                             end_begun,
@@ -209,6 +210,9 @@ module detector (
   end
 
   assign end_begun = end_step != 2'd0;
+
+  // Flag a cycle that can offer a word, from registers alone, for the queue's gate
+  assign word_possible = held_judge | held_marker | end_begun;
   assign pass_end_written = end_step == 2'd3;
 
   // Build the report word
@@ -252,6 +256,8 @@ module detector (
     reset || control_next != control);
   control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
     !(!reset && !final_valid && !held_judge && !held_marker && end_step == 2'd0 && !pass_start && !abort_end));
+  word_possible_covers: assert property (@(posedge clk) disable iff (scan_en)
+    word_valid -> word_possible);
   aborted_gate: assert property (@(posedge clk) disable iff (scan_en || reset)
     $past(last_judged | abort_end) -> aborted == $past(abort_end));
   aborted_gate_open: assert property (@(posedge aborted_clock) disable iff (scan_en)

@@ -339,6 +339,7 @@ module gilia_acq (
 
   // Detector
   logic        word_valid;
+  logic        word_possible;
   logic [29:0] word;
   logic        word_is_crossing;
 
@@ -354,6 +355,7 @@ module gilia_acq (
     .final_tag        (final_tag),
     .final_sum        (final_sum),
     .word_valid       (word_valid),
+    .word_possible    (word_possible),
     .word             (word),
     .word_is_crossing (word_is_crossing),
     .end_begun        (end_begun),
@@ -369,6 +371,7 @@ module gilia_acq (
     .pass_start        (pass_start),
     .pass_entry_count  (pass_entry_count),
     .word_valid        (word_valid),
+    .word_possible     (word_possible),
     .word              (word),
     .word_is_crossing  (word_is_crossing),
     .pass_end_written  (pass_end_written),

@@ -8,6 +8,7 @@ module report_queue (
   input  logic        pass_start,
   input  logic [3:0]  pass_entry_count,
   input  logic        word_valid,
+  input  logic        word_possible,
   input  logic [29:0] word,
   input  logic        word_is_crossing,
   input  logic        pass_end_written,
@@ -134,11 +135,13 @@ module report_queue (
 
   assign pending_valid_next = ~reset & (pending_kept | error_event);
 
-  // Clock the pointers, counts and pending flag only when one of them changes
+  // Clock the pointers, counts and pending flag only for a start, a possible word, a read or an error
+  // The detector's registered word_possible stands in for word_valid, whose threshold compare would
+  // otherwise sit on the gate's enable path.
   assign control = {write_pointer, read_pointer, free_count, reserve, dropped_count, pending_valid};
   assign control_next = {write_pointer_next, read_pointer_next, free_count_next, reserve_next, dropped_count_next,
                          pending_valid_next};
-  assign control_enable = reset | (control_next != control);
+  assign control_enable = reset | pass_start | word_possible | insert_taken | error_event;
 
   clock_gate u_control_gate (
     .clk         (clk),
@@ -183,9 +186,7 @@ module report_queue (
   control_gate_closed: assert property (@(posedge clk) disable iff (scan_en)
     $past(reset || control_next != control) -> control == $past(control_next));
   control_gate_open: assert property (@(posedge control_clock) disable iff (scan_en)
-    reset || control_next != control);
-  control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
-    !(!reset && !word_valid && !insert_taken && !pass_start && !error_valid && !start_error_valid));
+    reset || pass_start || word_possible || insert_taken || error_valid || start_error_valid);
 
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->
