@@ -124,27 +124,48 @@ proc nearest_region {x y} {
   return $best
 }
 
+# Index the register and SRAM clock pins
+set clock_net [[$block findBTerm clk] getNet]
+set sink_pins {}
+foreach pin [all_registers -clock_pins] {
+  dict set sink_pins [sta::sta_to_db_pin $pin] 1
+}
+
+# Find every clock gate, also one behind another gate
+set gate_nets {}
+set nets [list $clock_net]
+while {[llength $nets]} {
+  set nets [lassign $nets net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [dict exists $sink_pins $iterm]} continue
+    set gate [$iterm getInst]
+    foreach output [$gate getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        dict set gate_nets $gate [$output getNet]
+        lappend nets [$output getNet]
+      }
+    }
+  }
+}
+
+# Count the registers and SRAM clock pins below a gate, through the gates under it
+proc sinks_below {gate} {
+  set count 0
+  foreach iterm [[dict get $::gate_nets $gate] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[dict exists $::gate_nets [$iterm getInst]]} {
+      incr count [sinks_below [$iterm getInst]]
+    } elseif {[dict exists $::sink_pins $iterm]} {
+      incr count
+    }
+  }
+  return $count
+}
+
 # Move each large, wide clock gate to the middle of its registers
 # The placer leaves a gate near its enable logic, up to 1.2 mm from its farthest register,
 # and the tree below the gate then sets the insertion delay. A gate with 32 registers or
 # fewer stays, since its enable path has less slack than its short tree needs.
-set clock_net [[$block findBTerm clk] getNet]
-set register_masters {}
-foreach pin [all_registers -clock_pins] {
-  dict set register_masters [get_property [get_cells -of_objects $pin] ref_name] 1
-}
-set gate_nets {}
-set gate_clock_pins {}
-foreach iterm [$clock_net getITerms] {
-  set gate [$iterm getInst]
-  if {[dict exists $register_masters [[$gate getMaster] getName]]} continue
-  foreach output [$gate getITerms] {
-    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-      dict set gate_nets $gate [$output getNet]
-      dict set gate_clock_pins $gate [[$iterm getMTerm] getName]
-    }
-  }
-}
 set moved 0
 dict for {gate net} $gate_nets {
   set xs {}
@@ -189,8 +210,10 @@ set sram_west_x 0.0
 set sram_east_x 0.0
 set west_pins 0
 set east_pins 0
-foreach entry $sram_sinks {
-  lassign $entry iterm x y
+dict for {iterm found} $sink_pins {
+  if {![[[$iterm getInst] getMaster] isBlock]} continue
+  lassign [$iterm getAvgXY] found x y
+  set x [microns $x]
   if {$x < $core_middle} {
     set sram_west_x [expr {$sram_west_x + $x}]
     incr west_pins
@@ -198,6 +221,9 @@ foreach entry $sram_sinks {
     set sram_east_x [expr {$sram_east_x + $x}]
     incr east_pins
   }
+}
+if {!$west_pins || !$east_pins} {
+  utl::error FLW 70 "SRAM clock pins: $west_pins in the west column and $east_pins in the east, one or more expected in each"
 }
 set sram_west_x [expr {$sram_west_x / $west_pins}]
 set sram_east_x [expr {$sram_east_x / $east_pins}]
@@ -220,7 +246,7 @@ foreach entry $register_sinks {
   set region [lindex [nearest_region $x $y] 0]
   set registers 0
   if {[dict exists $gate_nets [$iterm getInst]]} {
-    set registers [expr {[llength [[dict get $gate_nets [$iterm getInst]] getITerms]] - 1}]
+    set registers [sinks_below [$iterm getInst]]
   }
   if {$registers <= 32} {
     dict lappend register_groups $region $entry
@@ -335,230 +361,305 @@ dict for {node node_taps} $tap_plan {
   }
 }
 
-# Balance the taps
-# Every register tap is delayed to the arrival of the farthest one. An SRAM tap gets 0.2 ns
-# more, on the way to 0.3 ns ahead of the register mean, and is trimmed once the tree stands.
-set delay_cells {
-  sg13g2_dlygate4sd3_1 0.62
-  sg13g2_dlygate4sd2_1 0.33
-  sg13g2_dlygate4sd1_1 0.25
-  sg13g2_buf_2 0.14
-}
-proc pin_arrival {pin} {
-  return [get_property [get_pins $pin] arrival_max_rise]
-}
-
-# Put a delay cell in front of a pin, and return its name
-proc add_delay {pin cell name} {
-  lassign [[[sta::sta_to_db_pin [get_pins $pin]] getInst] getLocation] x y
-  set buffer [insert_buffer -buffer_cell $cell -load_pins [get_pins $pin] -location [list [microns $x] [microns $y]] \
-    -buffer_name $name -net_name ${name}_out]
-  return [get_full_name $buffer]
-}
-
-# Choose the longest delay cell that fits a gap, or none
-proc delay_cell_for {gap} {
-  foreach {cell delay} $::delay_cells {
-    if {$delay <= $gap + 0.03} {
-      return $cell
+# Find the driver of a net, and name an instance pin for the timer
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
   }
   return {}
 }
+proc sta_pin {iterm} {
+  return [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
 
-estimate_parasitics -placement
-set first_arrivals {}
-set farthest 0.0
-dict for {name values} $taps {
-  lassign $values kind inst
-  set arrival [pin_arrival [$inst getName]/A]
-  dict set first_arrivals $name $arrival
-  if {$kind ne "sram"} {
-    set farthest [expr {max($farthest, $arrival)}]
+# List the loads of a net with their positions
+proc load_entries {net} {
+  set entries {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend entries [list $iterm [microns $x] [microns $y]]
+  }
+  return $entries
+}
+
+# Halve a group of loads across its longer side until no part holds more than eight
+# The cut gives each half a whole share of the final parts, so the parts come out even.
+proc split_loads {entries} {
+  set count [llength $entries]
+  if {$count <= 8} {
+    return [list $entries]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $entries]
+  set parts [expr {($count + 7) / 8}]
+  set first [expr {round($count * double(($parts + 1) / 2) / $parts)}]
+  return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]]
+}
+
+# Estimate the load of a group in fF, its pins and a wire of 1.2 times its half perimeter
+proc group_load {entries} {
+  set load 0.0
+  foreach entry $entries {
+    if {[lindex $entry 0] eq ""} continue
+    set cell [[[[lindex $entry 0] getInst] getMaster] getName]
+    set load [expr {$load + ([dict exists $::input_loads $cell] ? [dict get $::input_loads $cell] : 3.0)}]
+  }
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$load + 1.2 * $span * 0.15}]
+}
+
+# Choose the smallest buffer for a load
+# A buf_1 reaches about 0.22 ns of transition at the slow corner with 30 fF, and each size
+# up drives twice that. The fast edges keep each level of the tree short.
+proc buffer_for {load} {
+  set capacity 30.0
+  foreach cell $::buffer_sizes {
+    if {$load <= $capacity} {
+      return $cell
+    }
+    set capacity [expr {2 * $capacity}]
+  }
+  return [lindex $::buffer_sizes end]
+}
+
+# Drive each group from a buffer at its middle
+proc buffer_groups {groups} {
+  foreach group $groups {
+    set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell [buffer_for [group_load [concat $group [list [list {} $x $y]]]]] \
+      -load_pins [lmap entry $group {sta_pin [lindex $entry 0]}] \
+      -location [list $x $y] -buffer_name clock_tree_$::tree_count -net_name clock_tree_${::tree_count}_out
+    incr ::tree_count
   }
 }
-set tap_targets {}
-dict for {name values} $taps {
-  set kind [lindex $values 0]
-  dict set tap_targets $name [expr {$kind eq "sram" ? $farthest + 0.2 : $farthest}]
+
+# Build the tree below the taps and clock gates
+# A net with more than eight loads gets levels of buffers, one per group of eight or fewer,
+# so that every load of the net sits at the same depth. Registers, SRAM clock pins and clock
+# cells that share a net are split apart first, each kind behind buffers of its own, so that
+# the registers can be delayed without the gates and SRAMs below their neighbours.
+set buffer_sizes {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set input_loads {
+  sg13g2_buf_1 2.3 sg13g2_buf_2 2.6 sg13g2_buf_4 3.8 sg13g2_buf_8 8.7 sg13g2_buf_16 17.3 sg13g2_slgcp_1 5.2
 }
-set added {}
+proc load_kind {iterm} {
+  if {![dict exists $::sink_pins $iterm]} {
+    return cell
+  }
+  return [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
+}
+set tree_count 0
+foreach net [clock_network_nets] {
+  set entries [load_entries $net]
+  set kinds {}
+  foreach entry $entries {
+    dict lappend kinds [load_kind [lindex $entry 0]] $entry
+  }
+  if {[dict size $kinds] > 1} {
+    foreach kind {register sram} {
+      if {[dict exists $kinds $kind]} {
+        buffer_groups [split_loads [dict get $kinds $kind]]
+      }
+    }
+    set entries [load_entries $net]
+  }
+  while {[llength $entries] > 8} {
+    buffer_groups [split_loads $entries]
+    set entries [load_entries $net]
+  }
+}
+
+# Buffer each clock gate that cannot drive its own net
+# The gate has the output stage of a buf_1.
+set gate_buffers 0
+dict for {gate net} $gate_nets {
+  set entries [load_entries $net]
+  lassign [$gate getLocation] x y
+  set load [group_load [concat $entries [list [list {} [microns $x] [microns $y]]]]]
+  if {$load <= 30.0} continue
+  insert_buffer -buffer_cell [buffer_for $load] -load_pins [lmap entry $entries {sta_pin [lindex $entry 0]}] \
+    -location [list [microns $x] [microns $y]] -buffer_name clock_tree_$tree_count -net_name clock_tree_${tree_count}_out
+  incr tree_count
+  incr gate_buffers
+}
+note "Tree below the taps and clock gates: $tree_count buffers, $gate_buffers of them behind a clock gate"
+
+# Balance the tree with chains of small buffers
+# The registers aim at the latest register arrival before balancing, which stays fixed, and
+# the SRAM clock pins at 0.3 ns ahead of the register mean. Each node of the tree takes, in whole buffers, the delay that every
+# sink below it still needs, so that a chain stands as high in the tree as it can and serves
+# all the sinks below it. The delay of a chain cell is measured again after each round.
+set chain_cell sg13g2_buf_1
+set chain_step 0.12
+set sram_lead 0.3
+set chain_count 0
+
+# Put a chain of buffers in front of a pin
+proc add_chain {iterm count} {
+  lassign [[$iterm getInst] getLocation] x y
+  set pin [sta_pin $iterm]
+  for {set cell 0} {$cell < $count} {incr cell} {
+    insert_buffer -buffer_cell $::chain_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
+      -buffer_name clock_delay_$::chain_count -net_name clock_delay_${::chain_count}_out
+    incr ::chain_count
+  }
+}
+
+# Find the delay that every sink below a node's input still needs
+proc node_need {iterm} {
+  set need {}
+  set children {}
+  foreach output [[$iterm getInst] getITerms] {
+    if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
+    foreach load [[$output getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      if {[dict exists $::sink_needs $load]} {
+        set below [dict get $::sink_needs $load]
+      } else {
+        set below [node_need $load]
+        lappend children $load
+      }
+      if {$below ne "" && ($need eq "" || $below < $need)} {
+        set need $below
+      }
+    }
+  }
+  dict set ::node_needs $iterm $need
+  dict set ::node_children $iterm $children
+  return $need
+}
+
+# Chain each node by what its sinks need beyond the chains above it
+# The count is rounded up from 0.6 of a cell, which keeps the late end within 0.06 ns of
+# the target and halves the spread that a count rounded down would leave.
+proc place_chains {iterm applied} {
+  set need [dict get $::node_needs $iterm]
+  if {$need eq ""} return
+  set count [expr {max(0, int(floor(($need - $applied) / $::chain_step + 0.4)))}]
+  if {$count} {
+    add_chain $iterm $count
+    set applied [expr {$applied + $count * $::chain_step}]
+    incr ::chains
+  }
+  foreach child [dict get $::node_children $iterm] {
+    place_chains $child $applied
+  }
+}
+
+set clock_root [lindex [lmap iterm [$clock_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}] 0]
 for {set round 0} {$round < 6} {incr round} {
-  set changed 0
-  dict for {name values} $taps {
-    set inst [lindex $values 1]
-    set gap [expr {[dict get $tap_targets $name] - [pin_arrival [$inst getName]/A]}]
-    set cell [delay_cell_for $gap]
-    if {$cell eq "" || $gap < 0.07} continue
-    set count [expr {[dict exists $added $name] ? [llength [dict get $added $name]] : 0}]
-    add_delay [$inst getName]/A $cell clock_delay_${name}_$count
-    dict lappend added $name $cell
-    incr changed
-  }
-  if {!$changed} break
   estimate_parasitics -placement
+
+  # Measure the chain cells placed so far
+  set delays {}
+  foreach inst [$block getInsts] {
+    if {[string match clock_delay_* [$inst getName]]} {
+      lappend delays [expr {[get_property [sta::find_pin [$inst getName]/X] arrival_max_rise] - \
+        [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise]}]
+    }
+  }
+  if {[llength $delays]} {
+    set chain_step [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+  }
+
+  # Set the targets from the register arrivals
+  set arrivals {}
+  set register_times {}
+  foreach pin [all_registers -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    set arrival [get_property $pin arrival_max_rise]
+    dict set arrivals $iterm $arrival
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      lappend register_times $arrival
+    }
+  }
+  if {!$round} {
+    set latest [tcl::mathfunc::max {*}$register_times]
+  }
+  set sram_target [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times] - $sram_lead}]
+  set sink_needs {}
+  dict for {iterm arrival} $arrivals {
+    set target [expr {[[[$iterm getInst] getMaster] isBlock] ? $sram_target : $latest}]
+    dict set sink_needs $iterm [expr {$target - $arrival}]
+  }
+
+  set node_needs {}
+  set node_children {}
+  node_need $clock_root
+  set chains 0
+  set before $chain_count
+  place_chains $clock_root 0.0
+  note [format "Balancing round %d: registers to %.3f ns, SRAM pins to %.3f ns, %.3f ns a chain cell, %d chains of %d cells added" \
+    $round $latest $sram_target $chain_step $chains [expr {$chain_count - $before}]]
+  if {!$chains} break
 }
 
 # Print the tap table
-set lines [list [format "%-10s %-8s %6s %6s %8s %9s %8s %8s  %s" \
-  tap kind sinks node wire_um first_ns target_ns final_ns "delay cells"]]
+estimate_parasitics -placement
+set lines [list [format "%-18s %-8s %6s %6s %8s %9s %7s" tap kind sinks node wire_um input_ns chain]]
 dict for {name values} $taps {
   lassign $values kind inst net node distance sinks
-  set cells {}
-  if {[dict exists $added $name]} {
-    set cells [lmap cell [dict get $added $name] {string map {sg13g2_ ""} $cell}]
+  set chain 0
+  set driver [net_driver [[$inst findITerm A] getNet]]
+  while {[string match clock_delay_* [[$driver getInst] getName]]} {
+    incr chain
+    set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
   }
-  lappend lines [format "%-10s %-8s %6d %6s %8.0f %9.3f %8.3f %8.3f  %s" $name $kind $sinks $node $distance \
-    [dict get $first_arrivals $name] [dict get $tap_targets $name] [pin_arrival [$inst getName]/A] $cells]
+  lappend lines [format "%-18s %-8s %6d %6s %8.0f %9.3f %7d" $name $kind $sinks $node $distance \
+    [get_property [sta::find_pin [$inst getName]/A] arrival_max_rise] $chain]
 }
 set handle [open $report_dir/5_1_taps.txt w]
 puts $handle [join $lines \n]
 close $handle
-note "Tap arrivals at the slow corner, late, at each tap buffer's input:"
+note "Tap arrivals at the slow corner, late, at each tap buffer's input, and the chain cells in front:"
 note [join $lines \n]
-
-# List the tap nets and the nets behind the clock gates
-set tap_nets {}
-dict for {name values} $taps {
-  lassign $values kind inst net
-  if {$kind eq "register"} {
-    lappend tap_nets [$net getName]
-  }
-}
-set gated_nets [lmap net [dict values $gate_nets] {$net getName}]
-note "Tree below [llength $tap_nets] register taps and [llength $gated_nets] clock gates"
-
-# Build the tree below the taps
-# Clusters of eight keep every net within the kit's fanout limit.
-clock_tree_synthesis -clk_nets [join [concat $tap_nets $gated_nets]] \
-  -buf_list $tree_cells -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -distance_between_buffers 300 -apply_ndr none -repair_clock_nets
-
-# Split every clock net that the tree builder left with more than eight loads
-# Its loads are cut by position into groups of eight, each behind a buffer of its own.
-set split_count 0
-foreach net [clock_network_nets] {
-  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-  if {[llength $loads] <= 8} continue
-  set placed {}
-  foreach iterm $loads {
-    lassign [$iterm getAvgXY] found x y
-    lappend placed [list $iterm $x $y]
-  }
-  set placed [lsort -integer -index 1 [lsort -integer -index 2 $placed]]
-  for {set first 0} {$first < [llength $placed]} {incr first 8} {
-    set pins [lmap entry [lrange $placed $first [expr {$first + 7}]] {get_pins [[[lindex $entry 0] getInst] getName]/[[[lindex $entry 0] getMTerm] getName]}]
-    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -buffer_name clock_split_$split_count \
-      -net_name clock_split_${split_count}_out
-    incr split_count
-  }
-}
-note "Clock nets split for the fanout limit: $split_count buffers added"
-
-# Find the balance point above every clock sink
-# It is the clock gate above a register, the leaf driver of a register that no gate drives,
-# or the tap of an SRAM pin. Each group holds its kind, the pin to delay, and its sinks'
-# pins and arrivals.
-proc driver_of {iterm} {
-  foreach other [[$iterm getNet] getITerms] {
-    if {[$other isOutputSignal]} {
-      return [$other getInst]
-    }
-  }
-  return {}
-}
-proc balance_groups {} {
-  set kinds {}
-  set pins {}
-  set arrivals {}
-  set sinks {}
-  foreach pin [all_registers -clock_pins] {
-    set iterm [sta::sta_to_db_pin $pin]
-    set leaf [driver_of $iterm]
-    set key [$leaf getName]
-    set kind flops
-    set balance_pin [expr {[string match clock_balance_* $key] ? "$key/A" : ""}]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      set kind sram
-      set balance_pin $key/A
-    }
-    set driver $leaf
-    while {$kind eq "flops" && ![string match clock_tap_* [$driver getName]]} {
-      if {[dict exists $::gate_nets $driver]} {
-        set key [$driver getName]
-        set kind gate
-        set balance_pin $key/[dict get $::gate_clock_pins $driver]
-        break
-      }
-      set driver [driver_of [$driver findITerm A]]
-    }
-    dict set kinds $key $kind
-    dict set pins $key $balance_pin
-    dict lappend arrivals $key [get_property $pin arrival_max_rise]
-    dict lappend sinks $key $pin
-  }
-  set groups {}
-  dict for {key kind} $kinds {
-    dict set groups $key [list kind $kind pin [dict get $pins $key] \
-      arrivals [dict get $arrivals $key] sinks [dict get $sinks $key]]
-  }
-  return $groups
-}
-
-# Balance the groups below the taps
-# Each group is delayed until the middle of its arrivals meets the latest group's. The SRAM
-# pins aim 0.25 ns ahead of that, which the register mean, a little under the latest group,
-# and the routed wires turn into about 0.3 ns. A group of flops gets a buffer of its own first.
-estimate_parasitics -placement
-set latest 0.0
-dict for {key group} [balance_groups] {
-  if {[dict get $group kind] eq "sram"} continue
-  set arrivals [dict get $group arrivals]
-  set latest [expr {max($latest, ([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2)}]
-}
-note [format "Balancing every group below the taps to %.3f ns, and the SRAM pins to %.3f ns" $latest [expr {$latest - 0.25}]]
-set balance_count 0
-for {set round 0} {$round < 4} {incr round} {
-  set changed 0
-  dict for {key group} [balance_groups] {
-    set arrivals [dict get $group arrivals]
-    set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2}]
-    set target [expr {[dict get $group kind] eq "sram" ? $latest - 0.25 : $latest}]
-    set gap [expr {$target - $middle}]
-    set cell [delay_cell_for $gap]
-    if {$cell eq "" || $gap < 0.07} continue
-    set pin [dict get $group pin]
-    if {$pin eq ""} {
-      set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [dict get $group sinks] -buffer_name clock_balance_$balance_count \
-        -net_name clock_balance_${balance_count}_out]
-      set pin [get_full_name $buffer]/A
-      incr balance_count
-    }
-    add_delay $pin $cell clock_balance_$balance_count
-    incr balance_count
-    incr changed
-  }
-  note "Balancing round $round: $changed groups delayed"
-  if {!$changed} break
-  estimate_parasitics -placement
-}
 
 # Legalize the spine, taps and tree
 detailed_placement
 check_placement -verbose
 global_connect
 
-# Check the fanout of every clock net
+# Check the fanout of every clock net, and count the clock cells
+proc worst_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set pin [sta_pin $iterm]
+    set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  }
+  return $worst
+}
 set widest 0
+set clock_cells {}
+set clock_area 0.0
+set worst_slew 0.0
+estimate_parasitics -placement
 foreach net [clock_network_nets] {
   set loads [llength [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]]
   if {$loads > 8} {
     utl::error FLW 42 "clock net [$net getName] drives $loads loads, over the kit's fanout limit of 8"
   }
   set widest [expr {max($widest, $loads)}]
+  set worst_slew [expr {max($worst_slew, [worst_load_slew $net])}]
+  set driver [net_driver $net]
+  if {$driver eq "" || [dict exists $gate_nets [$driver getInst]]} continue
+  set master [[$driver getInst] getMaster]
+  dict incr clock_cells [$master getName]
+  set clock_area [expr {$clock_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
 note "Clock nets: [llength [clock_network_nets]], each with $widest loads at most"
+note [format "Clock cells besides the gates: %s, %.0f um2" \
+  [join [lmap {cell count} [lsort -stride 2 -index 0 $clock_cells] {string cat "$count $cell"}] ", "] $clock_area]
+note [format "Worst transition at a clock pin, slow corner, placement estimate: %.3f ns" $worst_slew]
 
 # Route the spine and its branches at double width and spacing
 create_ndr -name clock_spine -width {Metal2:Metal5 *2} -spacing {Metal2:Metal5 *2}

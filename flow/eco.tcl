@@ -400,10 +400,11 @@ note "Chain outputs delayed: $output_delays"
 
 # Delay the SRAM clock taps
 # A tap more than 50 ps early gets a cell in front, and the candidate nearest the target
-# stays. The smallest candidate adds about 90 ps, so a tap closer than that is kept.
+# stays. The smallest candidate adds about 90 ps, so a tap closer than that is kept. No delay
+# gate is used, so the tree holds clock buffers alone.
 set sram_lead 0.3
 set sram_tolerance 0.05
-set sram_tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_dlygate4sd1_1}
+set sram_tap_cells {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}
 set register_pins {}
 foreach sink [clock_sink_arrivals] {
   if {[lindex $sink 1] eq "register"} {
