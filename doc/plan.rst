@@ -100,6 +100,21 @@ threshold. Every clock-gated group that holds a register with a reset has the
 internal reset in its gate enable, so that the reset acts while the group is
 otherwise idle.
 
+Only the chains and the packet decoder run on the free-running clock, because
+they carry the neighbours' traffic. Datapath groups load through gates enabled
+by their valids. The valids, state and counters of each other unit form one
+control group behind a gate of its own, which opens in a cycle where the
+group's next state differs from its present state or the internal reset is
+asserted. The report queue's control gate opens instead for a start, a read,
+an error or a cycle in which the detector holds a window or an end word
+(``word_possible``), which keeps the threshold compare off its enable path. The
+reset stage's gate opens while ``rst_n`` or a copy differs from the pin
+register, so the internal reset still follows ``rst_n`` two cycles late. Each
+control gate carries two assertions, checked in every bench run on the RTL: its
+gated clock pulses only in a cycle that needs it, and no needed update is lost.
+With no pass and no traffic, every gate but those of the chains and the decoder
+stays closed.
+
 Number the rising edges of ``clk`` and let ``rst_n`` be sampled low at the
 consecutive edges E0 to E1. Then:
 
@@ -522,8 +537,18 @@ as a spine of large buffers on upper layers, about every 500 um, up the centre
 of the main band and the centre channel, with a branch along C1. The near taps
 get added delay so that every register tap arrives at the time of the farthest
 one, and the SRAM taps arrive about 0.3 ns ahead of the register mean, within
-the skew window, which helps the read paths and the macros' input hold. The
-tree builder works only below the taps, with a fanout of at most 8.
+the skew window, which helps the read paths and the macros' input hold.
+
+Below the taps the tree is built by the same script. A net with more than 8
+loads is halved across its longer side until each part holds 8 or fewer, with
+a buffer in the middle of each part, so every load of a net sits at the same
+depth. Each buffer is the smallest of ``buf_1`` to ``buf_16`` that drives its
+estimated load with an edge of about 0.22 ns at the slow corner. Registers,
+clock gates and SRAM pins on one net are split behind separate buffers, so each
+kind can be delayed on its own. Balancing adds chains of ``buf_1`` cells (about
+0.13 ns each) as high in the tree as the sinks below allow. No delay gate and
+no dummy load is used in a clock path, because delay gates vary more across
+corners than the flat derate assumes and cost power on every edge.
 
 The insertion budget is 1.3 ns for the port and spine, 0.9 ns for gates and
 leaves and 0.5 ns of margin.
