@@ -97,6 +97,9 @@ include flow/backend.mk
 # Own checks of the targets that sign-off does not measure
 include scripts/checks.mk
 
+# Power breakdown by class, unit and phase
+include scripts/power.mk
+
 # Sign-off: the flow to GDS and views, then the command and the own checks
 .PHONY: signoff
 signoff: final views

@@ -66,6 +66,9 @@ floorplan_fault() {
 }
 step "floorplan check on a bad input" floorplan_fault
 
+# Check the power activity counter on a hand-made trace and on a wrong toggle count
+step "power counter" make check-power-counter
+
 # Prove the mutants that sign-off leaves undecided, each also failing on its bad input
 step "own mutant proofs" bash tests/proofs/run_proofs.sh
 

@@ -17,6 +17,15 @@ if [ "$missing" -ne 0 ]; then
   exit 1
 fi
 
+# Install the C++ compiler that Verilator and the power activity counter use
+if command -v g++ >/dev/null 2>&1; then
+  echo "install: found g++"
+else
+  echo "install: installing g++"
+  apt-get update -qq
+  apt-get install -y -qq g++
+fi
+
 # Install Python packages that the model and scripts import
 if python3 -c "import numpy" 2>/dev/null; then
   echo "install: numpy present"
