@@ -26,8 +26,10 @@ module adder_tree #(
   logic              sum_clock;
   logic [7:0]        sum_high;
 
-  // Pad a short segment with zeros
-  assign leaf = LEAVES'(agree);
+  // Pad a short segment with zeros, and hold every leaf at zero while no window is counted
+  // The taps shift through the fill as well, and the tree would otherwise switch on every shift
+  // for a count that is never loaded.
+  assign leaf = LEAVES'(agree) & {LEAVES{count_enable}};
 
   // Count agreements over 32 taps
   always_comb begin
@@ -83,5 +85,9 @@ module adder_tree #(
   end
 
   assign sum = {sum_high, 1'(INPUTS % 2)};
+
+  // Check that the leaves rest while the count gate is closed
+  leaves_rest: assert property (@(posedge clk) disable iff (scan_en)
+    !count_enable -> leaf == '0);
 
 endmodule

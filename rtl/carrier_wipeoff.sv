@@ -62,16 +62,17 @@ module carrier_wipeoff (
   logic word_clk;
   logic [31:0] nco_word;
   logic phase_clk;
-  logic phase_valid;
-  logic phase_window_valid;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic phase_valid;
+  (* keep *) logic phase_window_valid;
   logic [31:0] phase;
   logic [7:0] phase_sample;
   gilia_pkg::window_tag_t phase_tag;
 
   logic [4:0] table_index;
   logic table_clk;
-  logic table_valid;
-  logic table_window_valid;
+  (* keep *) logic table_valid;
+  (* keep *) logic table_window_valid;
   logic signed [4:0] cosine;
   logic signed [4:0] sine;
   logic [7:0] table_sample;

@@ -32,8 +32,9 @@ module detector (
   logic             window_used;
 
   logic             held_clock;
-  logic             held_judge;
-  logic             held_marker;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic             held_judge;
+  (* keep *) logic             held_marker;
   logic             held_pass_last;
   logic [2:0]       held_entry;
   logic             held_offset;
@@ -53,7 +54,7 @@ module detector (
   logic last_judged;
   logic new_maximum;
 
-  logic        judged_any;
+  (* keep *) logic        judged_any;
   logic        maximum_clock;
   logic [11:0] maximum_sum;
   logic [3:0]  maximum_bin;
@@ -61,7 +62,7 @@ module detector (
   logic        maximum_offset;
   logic [2:0]  maximum_entry;
 
-  logic [1:0] end_step;
+  (* keep *) logic [1:0] end_step;
   logic       aborted;
   logic       aborted_clock;
 

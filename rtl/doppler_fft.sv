@@ -33,10 +33,11 @@ module doppler_fft (
     return (wide <<< 7) + (wide <<< 5) + (wide <<< 4) + (wide <<< 2) + wide;
   endfunction
 
-  logic                   input_valid;
-  logic                   fold_valid;
-  logic                   product_valid;
-  logic                   sum_valid;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic                   input_valid;
+  (* keep *) logic                   fold_valid;
+  (* keep *) logic                   product_valid;
+  (* keep *) logic                   sum_valid;
   logic                   input_clock;
   logic                   fold_clock;
   logic                   product_clock;

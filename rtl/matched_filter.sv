@@ -33,9 +33,10 @@ module matched_filter #(
   logic                   entry_q;
   logic [SEGMENTS:0]      chain_i;
   logic [SEGMENTS:0]      chain_q;
-  logic                   window_in_valid;
-  logic                   line_valid;
-  logic                   count_valid;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic                   window_in_valid;
+  (* keep *) logic                   line_valid;
+  (* keep *) logic                   count_valid;
   logic                   tag_in_clock;
   logic                   tag_line_clock;
   logic                   tag_count_clock;

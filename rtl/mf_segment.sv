@@ -32,11 +32,12 @@ module mf_segment #(
   localparam int FIRST_GROUP = LOW_CHIP / GROUP_CHIPS;
   localparam int LAST_GROUP = HIGH_CHIP / GROUP_CHIPS;
 
-  logic                   shift_q;
-  logic                   window_q;
-  logic                   line_valid_q;
-  logic                   count_valid_q;
-  logic                   code_write_q;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic                   shift_q;
+  (* keep *) logic                   window_q;
+  (* keep *) logic                   line_valid_q;
+  (* keep *) logic                   count_valid_q;
+  (* keep *) logic                   code_write_q;
   logic [6:0]             code_group_q;
   logic [14:0]            code_chips_q;
   logic                   code_bus_clock;

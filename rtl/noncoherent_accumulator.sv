@@ -17,9 +17,10 @@ module noncoherent_accumulator (
   localparam int WORD_BITS = 32 * MACROS;
 
   logic                   issue_read;
-  logic                   address_valid;
-  logic                   read_valid;
-  logic                   add_valid;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic                   address_valid;
+  (* keep *) logic                   read_valid;
+  (* keep *) logic                   add_valid;
   logic                   address_clock;
   logic                   read_clock;
   logic                   add_clock;
@@ -92,11 +93,11 @@ module noncoherent_accumulator (
   end
 
   // Memory port registers for all six macros
-  logic       read_enable_q;
+  (* keep *) logic       read_enable_q;
   logic [9:0] read_address_q;
-  logic       capture_q;
-  logic       read_done_q;
-  logic       write_enable_q;
+  (* keep *) logic       capture_q;
+  (* keep *) logic       read_done_q;
+  (* keep *) logic       write_enable_q;
   logic [9:0] write_address_q;
   logic       read_address_clock;
   logic       write_address_clock;

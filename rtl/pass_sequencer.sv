@@ -44,7 +44,8 @@ module pass_sequencer (
   localparam logic [11:0] LAST_WINDOW_INDEX = 12'd4090;
   localparam logic [9:0] LAST_PHASE = 10'd1022;
 
-  state_t state;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) state_t state;
 
   logic [7:0] start_mask;
   logic [3:0][1:0] pair_count;

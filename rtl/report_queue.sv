@@ -24,11 +24,12 @@ module report_queue (
 
   localparam logic [2:0] KIND_ERROR = 3'd5;
 
-  logic [4:0]  free_count;
-  logic [3:0]  write_pointer;
-  logic [3:0]  read_pointer;
-  logic [3:0]  reserve;
-  logic [13:0] dropped_count;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic [4:0]  free_count;
+  (* keep *) logic [3:0]  write_pointer;
+  (* keep *) logic [3:0]  read_pointer;
+  (* keep *) logic [3:0]  reserve;
+  (* keep *) logic [13:0] dropped_count;
 
   logic        crossing_blocked;
   logic        queue_write;
@@ -39,7 +40,7 @@ module report_queue (
   logic [15:0][29:0] queue_word;
   logic [29:0]       head_word;
 
-  logic       pending_valid;
+  (* keep *) logic       pending_valid;
   logic       pending_clock;
   logic [6:0] pending_cause;
   logic [7:0] pending_count;

@@ -37,7 +37,8 @@ module snapshot_buffer (
   logic count_clk;
   logic [1:0][63:0] assembly;
 
-  logic write_strobe;
+  // Keep each control register's own name on its flops, which synthesis would give the control vector
+  (* keep *) logic write_strobe;
   logic [8:0] write_address;
   logic read_word;
   logic [8:0] memory_address;
@@ -48,16 +49,16 @@ module snapshot_buffer (
   logic [1:0][63:0] held_word;
 
   logic stage1_clk;
-  logic stage1_valid;
-  logic stage1_window_valid;
+  (* keep *) logic stage1_valid;
+  (* keep *) logic stage1_window_valid;
   logic stage1_lane;
   logic [11:0] stage1_index;
   logic [2:0] stage1_entry;
   gilia_pkg::window_tag_t stage1_tag;
 
   logic stage2_clk;
-  logic stage2_valid;
-  logic stage2_window_valid;
+  (* keep *) logic stage2_valid;
+  (* keep *) logic stage2_window_valid;
   logic stage2_lane;
   logic [11:0] stage2_index;
   logic [2:0] stage2_entry;
