@@ -238,8 +238,10 @@ and its records.
      - The command leaves the five survivors undecided at fixed CPU limits.
        No legal input separates them, so no test was added. Own k-induction
        proofs show survivors 14 and 26 equivalent, and the pending row starts
-       with ``tool:``.
-     - run mutants-3, ``tests/proofs/run_proofs.sh``
+       with ``tool:``. On the RTL with the control gates the command draws a
+       new set and passes it, so the row was removed. The own proofs still
+       run for the line-gate, code-write and snapshot-enable mutants.
+     - runs mutants-3 and release-3, ``tests/proofs/run_proofs.sh``
    * - C3
      - The timing views carry only the latest clock-to-output delay, 16 to
        59 ps later than the block's earliest, which a neighbour's hold check
@@ -263,3 +265,66 @@ and its records.
        often with their non-default rule. The ECO takes the rule off, and the
        repair stage stays.
      - run spine-cut-1, runs final-3 and release-1 (``parasitics``)
+
+Power review
+------------
+
+These findings came from the power breakdown of release 1.0.1 (power-1). Each
+cites the line of that run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - In ``idle`` the block draws 5.3 mW with no pass, 3.8 mW of it in the
+       clock network, because 124 registers (the valids, state, pointers and
+       counters of every unit, and the reset stage) take every clock edge.
+     - medium
+     - Each unit's control registers sit behind one gate, opened when their
+       next state differs or reset is asserted. The report queue's gate opens
+       on a start, a possible word, a read or an error, which keeps the
+       threshold compare off its enable path. The reset stage's gate opens
+       while ``rst_n`` or a copy differs from the pin register. Assertions on
+       each gated clock check both directions.
+     - every bench run on the RTL, runs power-2 and release-3
+   * - P2
+     - The adder trees switch 7.8 mW in every fill cycle for counts that are
+       never loaded, because the delay line shifts while the count gates are
+       closed.
+     - low
+     - The leaves are held at zero while the count gate is closed, and
+       assertion ``leaves_rest`` checks it.
+     - every bench run on the RTL, run release-3
+   * - P3
+     - The clock network takes 17.8 mW and the registers' clock pins 14.2 mW
+       of the 89.2 mW workload. The tree holds 2,186 ``buf_8`` clock
+       buffers, 207 delay cells and 724 dummy loads, and delay cells vary more
+       than the flat derate assumes.
+     - medium
+     - The script builds the tree below the taps itself, with the smallest
+       buffer for each part of eight loads and ``buf_1`` chains for balance.
+       No delay gate or dummy load is used in a clock path.
+     - runs power-2 and release-3 (``clocks``, ``slack``, ``make check-clock``,
+       ``make check-hold``)
+   * - P4
+     - The SRAM clock pins toggle in every idle and capture cycle
+       (0.606 mW of the SRAM class).
+     - low
+     - None. A gate in front of each macro clock would move the SRAMs' 0.3 ns
+       clock lead behind a gate delay for a gain of about 0.4 mW over a real
+       pass.
+     - run power-1
+   * - P5
+     - The delay line's taps (13.5 mW) and the SRAMs (30.0 mW) are the largest
+       lines left.
+     - low
+     - None. The taps shift once per replayed sample as the filter needs, and
+       the SRAMs are read only in rounds 1 and 2 and written only in rounds 0
+       and 1, so no access is spare.
+     - run power-1
