@@ -367,8 +367,9 @@ global_route -start_incremental
 # Delay the short chain outputs
 # The margin covers the on-chip variation between two abutted instances' clock trees, which
 # the port budgets leave out. The flat timing of an abutted pair missed hold by 0.064 ns more
-# than the block's own output check on route-1.
-set output_margin 0.12
+# than the block's own output check on route-1, and by 0.258 ns more on trial-1, whose
+# buffer-only tree clocks the chains' input registers later than their output registers.
+set output_margin 0.3
 set output_delay_cells {sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 set output_delays 0
 foreach port $chain_outputs {
