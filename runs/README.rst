@@ -203,3 +203,39 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 0 markers, LVS clean, 0 markers along the SRAMs
      - 1,051,566
      - :doc:`release-2`
+   * - power-1
+     - power by class, unit and phase of release 1.0.1's final database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 89.20 mW workload, 36.40 mW real pass (typical)
+     - 1,051,566
+     - :doc:`power-1`
+   * - gate-probe-1
+     - bench on copies with a gate enable stuck open or narrowed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - each probe fails the bench at its assertion
+     - n/a
+     - :doc:`gate-probe-1`
+   * - mutants-5
+     - mutants on the gated RTL
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - passes, 4 survivors in the main draw
+     - n/a
+     - :doc:`mutants-5`
+   * - power-2
+     - trial-1: control gates and buffer-only tree, routed and extracted
+     - +0.502
+     - 0.000
+     - +0.047 fast after the ECO
+     - n/a
+     - 79.70 mW workload, 31.78 mW real pass (typical)
+     - 1,003,340
+     - :doc:`power-2`
