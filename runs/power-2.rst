@@ -73,6 +73,21 @@ After the ECO, trial-1 had setup +0.511 ns at slow, hold +0.047 ns at fast,
 chain output hold +0.138 ns at fast, insertion 2.251 ns, skew 0.534 ns and
 1,430 hold cells (2.33%).
 
+Abutted pair
+------------
+
+``make check-abutted`` on trial-1's final database failed: six chain paths
+missed hold at the fast corner, worst -0.031 ns on ``config_out_flit[1]``,
+whose own port hold was 0.227 ns. The buffer-only tree clocks the chain's
+input registers (``west_data``) about 0.29 ns later than its output registers
+(``out_data``) at the fast corner, more than the old tree did. The ECO's hold
+margin on chain outputs was raised from 0.12 to 0.3 ns (commit 2eda8b7), and
+the ECO and repair stages were run again on a copy of trial-1's finish stage
+(trial-1c). 60 outputs then carry a delay cell, most of them
+``dlygate4sd3_1``, and the abutted pair holds with +0.088 ns at the fast
+corner (setup +7.456 ns at the slow corner). Setup inside the block is
+unchanged at +0.513 ns.
+
 Not checked
 -----------
 
