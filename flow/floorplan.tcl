@@ -57,17 +57,20 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core from the utilization and the aspect ratio
+# Size the core at the fixed outline
 foreach lib [[ord::get_db] getLibs] {
   if {[set site_object [$lib findSite $site]] ne "NULL"} break
 }
 set site_width [microns [$site_object getWidth]]
 set row_height [microns [$site_object getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set core_width [snap_up [expr {sqrt($core_area / $aspect_ratio)}] $site_width]
-set core_height [snap_up [expr {$core_area / $core_width}] $row_height]
-note [format "Cells %.0f um2 + macros %.0f um2 at %.0f%% utilization: core %.0f um2" \
-  $cell_area $macro_area [expr {100 * $utilization}] $core_area]
+lassign $core_size core_width core_height
+if {abs($core_width / $site_width - round($core_width / $site_width)) > 1e-6
+    || abs($core_height / $row_height - round($core_height / $row_height)) > 1e-6} {
+  utl::error FLW 71 "core $core_width x $core_height um is off the $site_width x $row_height um site grid"
+}
+set core_area [expr {$core_width * $core_height}]
+note [format "Cells %.0f um2 + macros %.0f um2 in a core of %.0f um2: %.2f%% utilization (target %.0f%%)" \
+  $cell_area $macro_area $core_area [expr {100 * ($cell_area + $macro_area) / $core_area}] [expr {100 * $utilization}]]
 note [format "Core %.2f x %.2f um (aspect %.2f)" $core_width $core_height [expr {$core_height / $core_width}]]
 
 # Size channel C1 for the read capture, add and write logic of acc 0 to 3

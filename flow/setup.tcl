@@ -50,8 +50,11 @@ set func_sdc constraints/${top}_func.sdc
 set shift_sdc constraints/${top}_shift.sdc
 
 # Floorplan targets
+# The core stays at the outline of release 1.0, which the chip's floorplan abuts four times.
+# The utilization then follows the cell area instead of setting the core.
 set utilization 0.56
 set aspect_ratio 1.3
+set core_size {1896.00 2464.56}
 set macro_halo 40.0
 
 # Routing layers
