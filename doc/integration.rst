@@ -215,6 +215,27 @@ those crossings the static IR drop is 0.075% on VDD and 0.063% on VSS
 on top of it. The block draws 88.2 mW at the typical corner on the workload run
 of the testbench (release-1).
 
+The draw depends on what the block is doing. ``make power`` measures each
+phase from the block's own state on the final netlist with extracted wires, at
+the typical corner and without glitches. For release 1.0.1 (run power-1):
+
+=================================================  ===========
+Phase                                              Power (mW)
+=================================================  ===========
+Idle, no pass, after configuration                 5.3
+Configuration                                      10.2
+Capture at 6.138 Msps                              5.5
+Fill, the first 1,022 samples of each offset       36.9
+Accumulation                                       119.6
+=================================================  ===========
+
+Accumulation is the sustained peak, so size the chip's supply for four
+instances searching at once (about 480 mW). A real pass of eight entries
+(133,336 cycles of capture, then 16,086 of fill and 49,408 of accumulation)
+averages 36.4 mW an instance. The release 1.1 candidate on main lowers these
+to 3.6, 7.9, 3.8, 24.3 and 108.0 mW, and the real-pass average to 31.4 mW
+(run trial-2), but it is not released.
+
 Fill and density
 ----------------
 

@@ -15,19 +15,23 @@ two cycles.
 
 The picture shows the released layout, from run release-2.
 
-**Status: not signed off.** The design was built by `make signoff` from a fresh
-clone with an empty build folder (run release-2). Sign-off passes every check
-but `mutants`, which stands in `signoff/pending` with a reason that starts with
-`tool:`: the command leaves its five surviving mutants undecided at fixed CPU
-limits, own proofs (`tests/proofs/`) show three of them equivalent, and no legal
-input separates the other two. Every own check passes on the final database.
+**Status: not signed off.** Release 1.0.1 below is the release. Main now
+carries the candidate for release 1.1, which cuts power (see
+[Release 1.1 candidate](#release-11-candidate)). It was built from nothing as
+run trial-2, where sign-off failed `clocks` (8 clock pins over 150 ps at the
+typical corner) and `electrical` (one SRAM address pin over its limit at the
+typical and fast corners), and the die grew past its ceiling because the core
+was still sized from the cell area. The fixes for all three are committed and
+have not yet been through a full build. On main's RTL the `mutants` check
+passes (run mutants-5), so its `tool:` row is gone from `signoff/pending`.
 
 **Release 1.0.1** is commit fd1867f. It adds antenna figures to every signal
 pin of the abstract and makes `clk` a clock pin. The layout, the netlists and
 the timing views are those of release 1.0. It was built from nothing, a fresh
 clone with an empty build folder, by `SIGNOFF_RELEASE=1 make signoff` (run
 release-2). Sign-off passed 29 checks and failed only `mutants`, whose open row
-is the `tool:` row above, and every own check passed once a display fault of
+then started with `tool:`, since the command left its five surviving mutants
+undecided at fixed CPU limits, and every own check passed once a display fault of
 `make check-faults` was fixed (fd1867f) and the command was run again on the
 same build. Under the release bars an open item fails, so the verdict is
 SIGNOFF FAIL and the release goes ahead with that row stated. `lock` had
@@ -66,10 +70,45 @@ corner for hold, with 5% derates.
 | Static IR drop | 3% per rail | 0.075% VDD, 0.063% VSS | release-2 |
 | DRC, LVS | clean | both clean with the SRAMs as black boxes; 0 kit deck markers along the eight SRAM outlines | release-2 |
 | Power | no limit | 88.2 mW on the workload run | release-2 |
-| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:`), 19 of 20 in control | release-2, mutants-4 |
+| Mutants | 26 of 30, 14 of 20 in control | 25 of 30 (open, `tool:`), 19 of 20 in control; on main's RTL the check passes | release-2, mutants-4, mutants-5 |
 | Coverage | 90% lines and branches | 100% of lines, 99.5% of branches | release-2 |
 
 The design is one level, so flat timing across a hierarchy does not apply.
+
+## Release 1.1 candidate
+
+The power breakdown of release 1.0.1 (run power-1, `make power`) found 32.1 mW
+of the 89.2 mW workload in the clock network and the registers' clock pins, the
+adder trees switching through every fill, and 124 registers taking every clock
+edge even with no pass. Main answers each at its cause (design review P1 to
+P3): every unit's control registers sit behind a gate that opens only when
+their state changes, the adder-tree leaves rest while no window is counted,
+and the clock tree below the taps is built from the smallest buffers that meet
+the edge targets, with no delay cell or dummy load. Function, ports, pins and
+the chain latency are unchanged, and every bench run passes on the RTL and on
+both netlists (trial-2's `gatesim`).
+
+| Figure | Release 1.0.1 | Candidate (trial-2) |
+|---|---|---|
+| Workload power, sign-off's figure | 88.19 mW | 77.73 mW (-11.9%) |
+| Workload power, `make power` | 89.20 mW | 78.54 mW |
+| Clock network / register clock / register internal | 17.83 / 14.24 / 13.38 mW | 9.29 / 13.64 / 13.29 mW |
+| Combinational / SRAMs | 13.76 / 29.98 mW | 12.32 / 29.98 mW |
+| Idle / capture at 6.138 Msps | 5.30 / 5.52 mW | 3.61 / 3.82 mW |
+| Fill / accumulation | 36.86 / 119.63 mW | 24.35 / 107.98 mW |
+| Real-pass average, eight entries | 36.40 mW | 31.35 mW (-13.9%) |
+| Clock insertion / skew | 2.600 / 0.515 ns | 2.314 / 0.570 ns |
+| Hold cells | 3.26% | 2.08% |
+| Setup / hold | +1.010 / +0.077 ns | +0.195 / +0.044 ns (flow) |
+| Abutted pair hold | +0.016 ns | +0.078 ns |
+| Cells with the SRAMs, synthesized | 42,065, 731,487 um2 | 46,207, 754,020 um2 (matched filter 22,513 with the leaf isolation) |
+
+The real-pass average weighs 133,336 cycles of capture at 6.138 Msps
+(`capture_rate`), 16,086 of fill, 49,408 of accumulation and 107 of
+configuration (`workload`). Trial-2 missed three release 1.0.1 targets (the
+outline, the clock edges at the typical corner and one SRAM input transition),
+so it is recorded as a trial and release 1.0.1 stays the release. The fixes are
+on main and need a full build and sign-off.
 
 ## Building
 
@@ -80,14 +119,16 @@ which is the project's sign-off and is not part of this repository.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the flow through global and detailed placement, `signoff run --early` on the placed database, the floorplan target check on it and on a damaged copy, and the own mutant proofs |
+| `make ci` | The test command: sign-off of lock, design, bench, coverage and mutants, the four-state reset check, the flow through global and detailed placement, `signoff run --early` on the placed database, the floorplan target check on it and on a damaged copy, the power script's activity counter, and the own mutant proofs |
 | `make synth`, `make floorplan`, `make pdn`, `make place` | The flow stages to placement; each writes `build/gilia_acq/N_stage.odb` and a report under `build/gilia_acq/reports/` |
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | Clock spine and tree, timing repair, routing, fill and extraction of the routed database (`7_final.*`) |
 | `make final` | The scripted ECO on the routed database and a last repair of open nets and electrical limits, which writes the final database, netlist, SPEFs and GDS (`final.*`) |
 | `make views` | The hand-off views in `build/gilia_acq/views` (see the integration notes) |
 | `make signoff` | Rebuilds everything from a clean checkout to GDS and views, then runs `signoff` and every own check (`scripts/signoff_all.sh`); it takes hours. `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars |
 | `make checks`, `make check-faults` | The own checks, and each of them on its bad input |
-| `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants that `signoff` leaves undecided; `PROOFS_SLOW=1` also runs the slow bad input of one of them |
+| `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit, phase and clock gate, with the real-pass average; `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
+| `make check-power-counter` | The power script's activity counter on a hand-made trace, and on a wrong expectation, which must fail |
+| `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants (line gate, code write, snapshot enable); `PROOFS_SLOW=1` also runs the slow bad input of one of them |
 | `python3 tests/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` with the reference model |
 | `bash scripts/xprop_check.sh` | Four-state reset check in Icarus |
 
@@ -111,17 +152,24 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
 
 ## Open items and weaknesses
 
-- `signoff` `mutants`: 25 of 30 caught in the main draw, 26 needed. The command's
-  equivalence proof and idle-pin analysis of each survivor are cut at fixed CPU
-  limits that `patience` does not raise, so all five are undecided (runs
-  mutants-3 and mutants-4, the second with signoff 1.6d). Own k-induction proofs
-  show survivors 10, 14 and 26 equivalent, under three input assumptions that
-  are argued, not proved, and survivor 10's proof uses a 4-word model of the
-  SRAM whose soundness at depth 1 is argued too. Survivors 19 and 20 (the
-  accumulator's saturation) are unreachable by argument. The pending row starts
-  with `tool:`, and `tests/proofs/run_proofs.sh` stands in for it, in CI and in
-  `make signoff`. CI skips survivor 10's bad input, which takes 5 to 8 minutes,
-  and says so; `make signoff` runs it.
+- Release 1.0.1's `mutants` row: 25 of 30 caught in the main draw, 26 needed,
+  with the survivors left undecided at the command's fixed CPU limits (runs
+  mutants-3 and mutants-4). On main's RTL the command draws a new set and passes
+  it with exactly the four survivors that its bar allows (run mutants-5), so any
+  RTL change must run it again. Its mutant runs do not count the RTL's
+  assertions, which catch two of the survivors (a stuck-open line gate and
+  queue gate). `tests/proofs/run_proofs.sh` still proves three mutants
+  equivalent in CI and in `make signoff`, under input assumptions that are
+  argued, not proved. CI skips the slow bad input of one proof and says so.
+- Release 1.1 is not made. Trial-2 failed sign-off's `clocks` (8 clock pins at
+  up to 156.97 ps against 150 ps at the typical corner) and `electrical` (one
+  SRAM address pin), and its die outgrew the ceiling. The repair stage now
+  upsizes the drivers of slow clock and SRAM input edges and the core is held at
+  release 1.0.1's outline, but neither fix has been through a full build. The
+  candidate's skew is 0.570 ns against the 0.6 ns limit, and its setup margin is
+  +0.195 ns on the detector-to-queue path.
+- `make power` reads 1.15% above sign-off's `power` figure on the same database;
+  the difference is in switching power and was not traced to its cause.
 - The router's incremental detailed routes leave untouched spine nets open with
   no violation (run spine-cut-1). The ECO takes the spine's non-default rule off,
   which makes it rarer, and the repair stage finds and routes the rest. The
@@ -137,6 +185,6 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
   run with them on final-3 also found nothing along the edges). The snapshot
   SRAM's own layout carries 1,024 `metal1_pin_Offgrid` markers of the kit's
   deck, which a chip DRC will show for both instances.
-- The abutted pair holds with only 16 ps to spare. The ECO aims at 0.12 ns of
-  hold at each output port and the repair stage at 0.2 ns, neither of which
-  models the neighbour's input register.
+- Release 1.0.1's abutted pair holds with only 16 ps to spare. On main the ECO
+  aims at 0.3 ns of hold at each chain output port (trial-2: +0.078 ns across
+  the abutment), which still does not model the neighbour's input register.
