@@ -239,3 +239,14 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 79.70 mW workload, 31.78 mW real pass (typical)
      - 1,003,340
      - :doc:`power-2`
+   * - trial-2
+     - release 1.1 candidate built from nothing: flow, sign-off, own checks,
+       power
+     - +0.195
+     - 0.000
+     - +0.044 fast; abutted pair +0.078
+     - n/a
+     - sign-off fails clocks and electrical; die over its ceiling;
+       77.73 mW workload
+     - 1,023,418
+     - :doc:`trial-2`
