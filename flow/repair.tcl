@@ -119,6 +119,54 @@ for {set round 0} {$round < 4} {incr round} {
   }
   if {!$upsized} break
 }
+
+# Sharpen the clock edges and the SRAM input edges
+# Sign-off holds clock pins to 150 ps at the typical corner and SRAM inputs to their own limits
+# at every corner, which this stage times only at slow and fast. On release-3 a clock pin at
+# 0.26 ns at slow reached 157 ps at typical, and an SRAM address pin at 0.58 ns at slow reached
+# 0.41 ns against 0.38 ns at fast. Each round upsizes the driver of every clock pin over 0.22 ns
+# and every SRAM input over 0.45 ns at slow by one step.
+proc edge_drivers {} {
+  set drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set net [$iterm getNet]
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      set limit 0.45
+    } elseif {[$net getSigType] eq "CLOCK"} {
+      set limit 0.22
+    } else {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && ![[[$other getInst] getMaster] isBlock]} {
+        lappend drivers [$other getInst]
+      }
+    }
+  }
+  return [lsort -unique $drivers]
+}
+for {set round 0} {$round < 3} {incr round} {
+  set upsized 0
+  foreach inst [edge_drivers] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_)(\d+)$} $master -> base size]} continue
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && "$base$larger" ni $dont_use_cells && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
+        replace_cell [$inst getName] $base$larger
+        lappend resized $inst
+        incr upsized
+        note "Sharpened [$inst getName] from $master to $base$larger"
+        break
+      }
+    }
+  }
+  note "Edge round $round: $upsized drivers upsized"
+  if {!$upsized} break
+}
 set resized [lsort -unique $resized]
 set left [limit_drivers]
 note "Drivers still over a limit before routing: [llength $left] [join [lmap inst $left {$inst getName}] {, }]"

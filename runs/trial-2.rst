@@ -47,9 +47,24 @@ Misses
 
 For both edge misses the repair stage now upsizes, before its last route, the
 driver of every clock pin over 0.22 ns and every SRAM input over 0.45 ns at the
-slow corner (commit after this record). On a copy of trial-2's ECO database it
-upsized 21 drivers in one round. That run had not been judged by sign-off when
-this record was written.
+slow corner. It was run on a copy of trial-2's ECO database (trial-2b), where it
+upsized 21 drivers in one round, and sign-off was run on the result with
+``--only clocks,electrical,slack``:
+
+::
+
+    FAIL  electrical   13 of 19 items passed, 122 s
+            fail slew/func/typ_1p20V_25C: 1 pins over; worst u_accumulator.memory[3].u_memory.u_macro/A_ADDR[9] 0.5376 ns (at most 0.476)
+    PASS  slack        30 of 30 items passed, 123 s
+    PASS  clocks       10 of 10 items passed, 221 s
+
+The clock edges are fixed. The SRAM inputs are not: ``A_ADDR[8]`` is driven by
+a ``buf_16`` through about 820 um of wire from the main band to accumulator
+macro 3, so no upsizing helps, and the reroute moved the worst pin to
+``A_ADDR[9]`` (0.6336 ns at slow, 0.5376 ns at typical, 0.4526 ns at fast) and
+put one data pin (``place16739/A``) 19 ps over 1.0 ns at slow. The next step
+is a buffer beside each such SRAM input, as the repair stage already places
+beside SRAM outputs. Setup was +0.452 ns and hold +0.027 ns on trial-2b.
 
 Sign-off (``--record`` run)
 ---------------------------
