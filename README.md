@@ -21,8 +21,9 @@ carries the candidate for release 1.1, which cuts power (see
 run trial-2, where sign-off failed `clocks` (8 clock pins over 150 ps at the
 typical corner) and `electrical` (one SRAM address pin over its limit at the
 typical and fast corners), and the die grew past its ceiling because the core
-was still sized from the cell area. The fixes for all three are committed and
-have not yet been through a full build. On main's RTL the `mutants` check
+was still sized from the cell area. The outline and clock-edge fixes are
+committed, the SRAM input fix is not yet written, and none has been through a
+full build. On main's RTL the `mutants` check
 passes (run mutants-5), so its `tool:` row is gone from `signoff/pending`.
 
 **Release 1.0.1** is commit fd1867f. It adds antenna figures to every signal
@@ -163,9 +164,12 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
   argued, not proved. CI skips the slow bad input of one proof and says so.
 - Release 1.1 is not made. Trial-2 failed sign-off's `clocks` (8 clock pins at
   up to 156.97 ps against 150 ps at the typical corner) and `electrical` (one
-  SRAM address pin), and its die outgrew the ceiling. The repair stage now
-  upsizes the drivers of slow clock and SRAM input edges and the core is held at
-  release 1.0.1's outline, but neither fix has been through a full build. The
+  SRAM address pin), and its die outgrew the ceiling. The core is now held at
+  release 1.0.1's outline, and the repair stage upsizes the drivers of slow
+  clock edges, after which `clocks` passed on trial-2's ECO database (trial-2b).
+  The SRAM address wires to accumulator macro 3 (about 820 um from a `buf_16`)
+  still fail `electrical` and need a buffer beside the pin. None of these fixes
+  has been through a full build. The
   candidate's skew is 0.570 ns against the 0.6 ns limit, and its setup margin is
   +0.195 ns on the detector-to-queue path.
 - `make power` reads 1.15% above sign-off's `power` figure on the same database;
