@@ -138,9 +138,15 @@ Abutted pair hold, fast             +0.016 ns     +0.078 ns
 Models, closest margin              0.024 ns      0.022 ns (slow)
 =================================== ============= ===========================
 
-The own checks four-state reset, floorplan and scan targets, clock insertion
-and skew, hold buffers, scan shift, abutted instances, timing models and the
-abstract passed. Setup fell because the report queue's pointers now sit behind
+Every own check passed (``scripts/signoff_all.sh``, 11 of 11): four-state
+reset, floorplan and scan targets (43 s), clock insertion and skew (46 s), hold
+buffers (8 s), scan shift (123 s), abutted instances (113 s), timing models
+(301 s), the abstract (6 s), DRC markers along the SRAMs (958 s), the own
+mutant proofs with the slow bad input (599 s) and every check on its bad inputs
+(525 s). Its twelfth step, the sign-off command, stopped at once because
+``--record`` and ``--release`` cannot be combined, and sign-off was run in its
+own ``--record`` run instead. Note that the floorplan check passed on the
+grown die, because it judges utilization and aspect, not the die ceiling. Setup fell because the report queue's pointers now sit behind
 a gate that opens on the detector's ``word_possible``, and the detector-to-queue
 path through the threshold compare stays the worst.
 
