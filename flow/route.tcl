@@ -28,12 +28,14 @@ note "At global route:"
 report_corner_slack
 
 # Repair what the routes broke, and route the changed nets again
+# Clock gate enables get no buffer here: on probe-gr-1 the buffers that the tree stage's
+# rule put beside six queue slot gates' enable drivers added 0.2 ns each to wires that
+# were short, and setup at this stage fell from -0.052 to -0.237 ns with them.
 # The margins cover what detailed routing and extraction take from the routed estimate, up
 # to 0.1 ns. A hold margin of 0.15 ns doubled the hold buffers and gained 3 ps at the end.
 if {[sta::worst_slack -max] < 0.2 || [sta::worst_slack -min] < 0.1} {
   global_route -start_incremental
   repair_timing -setup -setup_margin 0.2
-  buffer_failing_enables 0.2
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_timing -hold -hold_margin 0.1
@@ -45,10 +47,26 @@ if {[sta::worst_slack -max] < 0.2 || [sta::worst_slack -min] < 0.1} {
   estimate_parasitics -global_routing
   note "At global route, after repair:"
   report_corner_slack
+
+  # Repair setup once more on the routes of the changed nets
+  # Legalization and the new routes take back part of what the first pass gained: on
+  # probe-gr-1 its own estimate ended at +0.132 ns and the rerouted one at -0.052 ns, and a
+  # second pass brought it to +0.072 ns.
+  if {[sta::worst_slack -max] < 0.1} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin 0.2
+    detailed_placement
+    route_globally -end_incremental -congestion_report_file $report_dir/6_1_congestion_repair2.rpt -verbose
+    global_connect
+    estimate_parasitics -global_routing
+    note "At global route, after the second setup repair:"
+    report_corner_slack
+  }
 }
 
 # Stop before detailed routing while setup is clearly missed
 if {[sta::worst_slack -max] < -0.1} {
+  report_setup_timing
   utl::error FLW 49 "setup misses by [format %.3f [sta::worst_slack -max]] ns at global route"
 }
 

@@ -250,3 +250,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
        77.73 mW workload
      - 1,023,418
      - :doc:`trial-2`
+   * - probe-gr-1
+     - global route of the fixed core, three variants of the stage
+     - -0.237, -0.052, +0.072
+     - -0.958 to 0.000
+     - +0.098 fast
+     - 0
+     - n/a
+     - n/a
+     - :doc:`probe-gr-1`
