@@ -1,4 +1,4 @@
-# Last repairs after the ECO: open nets, capacitance and SRAM outputs
+# Last repairs after the ECO: open nets, capacitance, edges, long wires and SRAM pins
 
 source flow/backend.tcl
 begin_stage 8_2_repair
@@ -10,6 +10,13 @@ read_constraints $func_sdc
 set_wire_parasitics
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Cells from before this stage, which legalization keeps in place unless resized
+set before_insts {}
+foreach inst [$block getInsts] {
+  dict set before_insts [$inst getName] 1
+}
 
 # List the open nets of a database in a session of its own
 # The router's incremental passes can leave a spine net with a gap and no violation, which
@@ -56,8 +63,9 @@ set incremental 1
 # Rerouting the ECO's nets can push a driver that was under the ECO's margin over its limit,
 # and a buffer that the ECO added drives a net that only this extraction shows. Each round
 # upsizes every such driver by one step and times the same extracted nets again. Transitions
-# are held to 90% of the SDC's limits, because an upsized driver's nets are routed again
-# (on final-3 a buffer at 0.97 ns before the route reached 1.07 ns after it).
+# are held to 80% of the SDC's data limit and 90% of its clock limit, because an upsized
+# driver's nets are routed again (on final-3 a buffer at 0.97 ns before the route reached
+# 1.07 ns after it, and on trial-2b a data pin reached 1.019 ns).
 set slew_limits {}
 foreach line [split [read_text $func_sdc] \n] {
   if {[regexp {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $line -> value]} {
@@ -71,7 +79,7 @@ if {[dict size $slew_limits] != 2} {
 }
 proc limit_drivers {} {
   set drivers {}
-  set_max_transition [expr {0.9 * [dict get $::slew_limits data]}] [current_design]
+  set_max_transition [expr {0.8 * [dict get $::slew_limits data]}] [current_design]
   set_max_transition -clock_path [expr {0.9 * [dict get $::slew_limits clock]}] [get_clocks clk]
   report_check_types -max_capacitance -violators > $::report_dir/8_2_repair_capacitance.txt
   foreach line [split [read_text $::report_dir/8_2_repair_capacitance.txt] \n] {
@@ -118,6 +126,72 @@ for {set round 0} {$round < 4} {incr round} {
     }
   }
   if {!$upsized} break
+}
+
+# The output pin that drives a net, or an empty string
+proc driver_iterm {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
+# The next larger size of a cell that repair may use, or an empty string
+proc larger_master {master} {
+  if {![regexp {^(.*_)(\d+)$} $master -> base size]} {
+    return ""
+  }
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && "$base$larger" ni $::dont_use_cells && [[ord::get_db] findMaster $base$larger] ne "NULL"} {
+      return $base$larger
+    }
+  }
+  return ""
+}
+
+# Buffer the SRAM inputs at the end of a long wire
+# On trial-2b an address wire of about 820 um from a buf_16 to accumulator macro 3 reached
+# 0.6336 ns at slow, 0.5376 ns at typical (limit 0.476) and 0.4526 ns at fast (limit 0.38),
+# and no larger driver helps a wire-bound edge. The SRAMs' limits are 0.5952, 0.476 and
+# 0.38 ns, so 0.40 ns at slow leaves each corner about 15% for the reroute. Every SRAM
+# input over it gets a buf_4 beside its pin, which drives only the pin, and the long wire
+# then ends on that buffer's input, under the cells' 1.0 ns limit.
+set sram_input_threshold 0.40
+proc slow_slew {pin} {
+  return [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+}
+set sram_inputs {}
+foreach name $macro_names {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $name} continue
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      if {[[$iterm getNet] getSigType] eq "CLOCK"} continue
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set slew [slow_slew $pin]
+      if {$slew > $sram_input_threshold} {
+        lappend sram_inputs [list $iterm $pin $slew]
+      }
+    }
+  }
+}
+note "SRAM inputs over $sram_input_threshold ns at slow: [llength $sram_inputs] [join [lmap item $sram_inputs {format %s:%.3f [get_full_name [lindex $item 1]] [lindex $item 2]}] {, }]"
+set buffered_inputs {}
+foreach item $sram_inputs {
+  lassign $item iterm pin slew
+  set net [$iterm getNet]
+  lassign [$iterm getAvgXY] found x y
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name final_sram_input_buffer -net_name final_sram_input_buffer_out]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend buffered_inputs $buffer
+  foreach terminal {A X} {
+    lappend touched [[[$buffer findITerm $terminal] getNet] getName]
+  }
+  note [format "Buffered %s (%.3f ns at slow) with %s" [get_full_name $pin] $slew [$buffer getName]]
 }
 
 # Sharpen the clock edges and the SRAM input edges
@@ -171,6 +245,51 @@ set resized [lsort -unique $resized]
 set left [limit_drivers]
 note "Drivers still over a limit before routing: [llength $left] [join [lmap inst $left {$inst getName}] {, }]"
 
+# Split the wires that the largest driver cannot bring under the slew limit
+# On trial-2b a data pin reached 1.019 ns at slow, against 1.0, after the reroute of a long net.
+# A pin over 80% of the limit whose driver has no larger size gets a buf_8 halfway between
+# the driver and the pin, driving that pin and the net's other pins over the limit.
+set over_pins {}
+foreach line [split [read_text $report_dir/8_2_repair_slew.txt] \n] {
+  if {[regexp {^(\S+/\S+)\s.*\(VIOLATED\)} $line -> name] && ![regexp {/[AB]_DOUT\[\d+\]$} $name]} {
+    set iterm [sta::sta_to_db_pin [get_pins $name]]
+    if {[$iterm isInputSignal] && ![[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend over_pins [[$iterm getNet] getName] $iterm
+    }
+  }
+}
+set split_nets 0
+dict for {net_name iterms} $over_pins {
+  set net [$block findNet $net_name]
+  set driver [driver_iterm $net]
+  if {$driver eq "" || [$driver getInst] ni $left} continue
+  set master [[[$driver getInst] getMaster] getName]
+  if {[larger_master $master] ne ""} continue
+  lassign [$driver getAvgXY] found dx dy
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set count [llength $iterms]
+  set x [expr {($dx + $sx / $count) / 2.0 / $dbu}]
+  set y [expr {($dy + $sy / $count) / 2.0 / $dbu}]
+  set pins [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location [list $x $y] \
+    -buffer_name final_split_buffer -net_name final_split_buffer_out]
+  set buffer [$block findInst [get_full_name $buffer]]
+  lappend buffered_inputs $buffer
+  foreach terminal {A X} {
+    lappend touched [[[$buffer findITerm $terminal] getNet] getName]
+  }
+  incr split_nets
+  note [format "Split net %s of %s (%s) at %.1f %.1f um with %s for %d pins" $net_name \
+    [[$driver getInst] getName] $master $x $y [$buffer getName] $count]
+}
+note "Nets split by a buffer: $split_nets"
+
 # Delay further the chain outputs that the abutted pair needs
 # The flat timing of two abutted instances of final-3 missed hold by 22 ps on config_out_valid,
 # whose own hold at the port was 0.139 ns, because the east instance clocks its input register
@@ -211,11 +330,6 @@ foreach port [get_ports {sample_out_* config_out_* report_out_*}] {
 }
 
 # Buffer each SRAM output beside its pin
-set before_insts {}
-foreach inst [$block getInsts] {
-  dict set before_insts [$inst getName] 1
-}
-set dbu [$block getDbUnitsPerMicron]
 foreach name $sram_outputs {
   set pin [get_pins $name]
   set iterm [sta::sta_to_db_pin $pin]
@@ -235,7 +349,7 @@ foreach inst $resized {
     }
   }
 }
-if {[llength $sram_outputs] || [llength $resized]} {
+if {[llength $sram_outputs] || [llength $buffered_inputs] || [llength $resized]} {
   remove_fillers
   set locked {}
   foreach inst [$block getInsts] {

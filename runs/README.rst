@@ -259,3 +259,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - n/a
      - n/a
      - :doc:`probe-gr-1`
+   * - probe-repair-1
+     - sign-off clocks and electrical on release-3's ECO database; the repair
+       stage's edits before its route
+     - +0.579
+     - 0.000
+     - +0.037 fast
+     - n/a
+     - 11 data pins and 1 SRAM pin over before the stage, none after its edits
+     - n/a
+     - :doc:`probe-repair-1`
