@@ -42,7 +42,13 @@ signoff_verdict() {
   grep -q '^SIGNOFF PASS' build/signoff/gilia_acq.log
 }
 
-check "signoff command" signoff_verdict
+# SIGNOFF_OWN_ONLY=1 leaves the command out, for a run of the own checks beside a sign-off
+# run of its own; the summary then says that the command was not run.
+if [ "${SIGNOFF_OWN_ONLY:-0}" = 1 ]; then
+  echo "signoff: the sign-off command is NOT run here (SIGNOFF_OWN_ONLY=1); its verdict comes from its own run"
+else
+  check "signoff command" signoff_verdict
+fi
 check "four-state reset" bash scripts/xprop_check.sh
 check "floorplan and scan targets" make check-floorplan CHECK_PLACED_DB=build/gilia_acq/final.odb
 check "clock insertion and skew" make check-clock
@@ -56,5 +62,9 @@ check "own mutant proofs" env PROOFS_SLOW=1 bash tests/proofs/run_proofs.sh
 check "own checks on bad inputs" make check-faults
 
 echo "signoff: failed: ${failures[*]:-none}"
-echo "$passed passed, $failed failed"
+if [ "${SIGNOFF_OWN_ONLY:-0}" = 1 ]; then
+  echo "$passed passed, $failed failed, sign-off command not run"
+else
+  echo "$passed passed, $failed failed"
+fi
 [ "$failed" -eq 0 ]

@@ -125,7 +125,7 @@ which is the project's sign-off and is not part of this repository.
 | `make cts`, `make global-route`, `make detail-route`, `make finish` | Clock spine and tree, timing repair, routing, fill and extraction of the routed database (`7_final.*`) |
 | `make final` | The scripted ECO on the routed database and a last repair of open nets and electrical limits, which writes the final database, netlist, SPEFs and GDS (`final.*`) |
 | `make views` | The hand-off views in `build/gilia_acq/views` (see the integration notes) |
-| `make signoff` | Rebuilds everything from a clean checkout to GDS and views, then runs `signoff` and every own check (`scripts/signoff_all.sh`); it takes hours. `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`, and `SIGNOFF_RELEASE=1` applies the release bars |
+| `make signoff` | Rebuilds everything from a clean checkout to GDS and views, then runs `signoff` and every own check (`scripts/signoff_all.sh`); it takes hours. `SIGNOFF_RECORD=1` writes the run's figures to `runs/signoff.csv`, `SIGNOFF_RELEASE=1` applies the release bars, and `SIGNOFF_OWN_ONLY=1` runs only the own checks, beside a sign-off run of its own (the command refuses `--record` with `--release`) |
 | `make checks`, `make check-faults` | The own checks, and each of them on its bad input |
 | `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit, phase and clock gate, with the real-pass average; `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
 | `make check-power-counter` | The power script's activity counter on a hand-made trace, and on a wrong expectation, which must fail |
