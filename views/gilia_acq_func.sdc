@@ -29,21 +29,21 @@ set_load 0.020 [get_ports {instance_id* scan_en scan_in* scan_out* clk}]
 
 # Port budgets from the mean clock arrival at the registers
 # The budgets count from the register clock pin nearest the mean clock arrival over the
-# corners, 0.8 ps at slow, 0.0 ps at typ and 0.8 ps at fast from the mean.
+# corners, 0.4 ps at slow, 0.9 ps at typ and 0.9 ps at fast from the mean.
 
 # Chains to and from the abutting neighbours
 # The negative minimum output delay keeps hold across the abutment with 0.2 ns between instances.
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -min 0.0 [get_ports {sample_in_* config_in_* report_in_*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -max 3.5 [get_ports {sample_in_* config_in_* report_in_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -min -0.2 [get_ports {sample_out_* config_out_* report_out_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -max 3.5 [get_ports {sample_out_* config_out_* report_out_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {sample_in_* config_in_* report_in_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {sample_in_* config_in_* report_in_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min -0.2 [get_ports {sample_out_* config_out_* report_out_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {sample_out_* config_out_* report_out_*}]
 
 # Reset from the chip's reset tree
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -min 0.0 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -max 5.0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 5.0 [get_ports rst_n]
 
 # Instance strap and scan ports
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -min 0.0 [get_ports {instance_id* scan_en scan_in*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -max 3.5 [get_ports {instance_id* scan_en scan_in*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_accumulator.address_magnitude[2]_reg/CLK}] -max 3.5 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {instance_id* scan_en scan_in*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {instance_id* scan_en scan_in*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports scan_out*]
