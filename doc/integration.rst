@@ -3,11 +3,11 @@ Integration notes
 
 These notes are for you if you place Gilia-ACQ in the receiver chip. The chip
 abuts four instances in a row, west to east, on one sample stream. Every figure
-below names the run that gave it. The delivered layout is final-4, which is
-final-3 with five chain output delay cells swapped, signed off with the release
-bars in run release-1 from commit 2b075a0 (release 1.0). Release 1.0.1 (commit
-fd1867f, run release-2) was built again from an empty build folder with the
-same layout, and adds the antenna figures and the clock pin to the abstract.
+below names the run that gave it. The delivered layout is release 1.1, built
+from an empty build folder at commit 740e50e and signed off with the release
+bars in run release-3. It keeps release 1.0.1's outline, pins, ports and
+function, and draws about 12% less power. Release 1.0.1 (commit fd1867f, run
+release-2) had the layout of release 1.0 (final-4, run release-1).
 
 Views
 -----
@@ -67,11 +67,12 @@ Statement                        Holds
 
 No side areas are given, because the kit's antenna rules are area ratios. Each
 input net reaches exactly one cell input, the input buffer or a hold buffer
-next to the pin. Its gate area is 0.1092 um2 on 65 inputs and at most 1.4508
-um2 (``clk``, the spine buffer's input). No input has an antenna diode inside
-the block, so the gate figure stands alone against your wire. The largest
-partial metal area is 24.11 um2 on ``clk`` (21.29 um2 of it on Metal4); the
-data inputs have up to 3.44 um2 (``report_in_data[1]``).
+next to the pin. Its gate area is 0.1092 um2 on 50 inputs, 0.2132 um2 on 22,
+and at most 1.4508 um2 (``clk``, the spine buffer's input). No input has an
+antenna diode inside the block, so the gate figure stands alone against your
+wire. The largest partial metal area is 24.11 um2 on ``clk`` (21.29 um2 of it
+on Metal4); the data inputs have up to 3.45 um2 (``report_in_data[28]``). These
+figures are release 1.1's LEF (release-3).
 
 Your antenna check must still cover your own wire to each pin. On Metal3 a
 minimum-width wire (0.2 um) to a 0.1092 um2 input reaches the kit's cumulative
@@ -121,9 +122,9 @@ arrivals plus the 50 ps hold uncertainty. Every chain output changes at least
 that late after the instance's own mean clock arrival at the fast corner, and
 the views carry the early clock-to-output arcs that show it. Two abutted
 instances timed flat, with the east one's clock 0.2 ns late, hold with
-+0.016 ns at the fast corner and meet setup with +7.703 ns at the slow
-corner (final-4). The closest path is ``config_out_valid`` into the next
-instance's ``config_in_valid`` register.
++0.157 ns at the fast corner and meet setup with +7.346 ns at the slow
+corner (release-3). The closest path is ``report_out_valid`` into the next
+instance's ``report_in_valid`` register.
 
 Every macro stands 7.68 um inside the west and east die edges and 7.56 um inside
 the south and north ones, so the nearest shapes of two abutted instances are
@@ -139,13 +140,15 @@ its register and SRAM clock pins with 5% derates, is:
 ========  ==============  ==============  ==========
 Corner    Earliest (ns)   Latest (ns)     Run
 ========  ==============  ==============  ==========
-slow      1.802           2.538           final-4
-typ       1.148           1.610           final-4
-fast      0.785           1.088           final-4
+slow      1.463           2.267           release-3
+typ       0.926           1.437           release-3
+fast      0.625           0.979           release-3
 ========  ==============  ==============  ==========
 
-Skew over all 7,952 sinks is 0.515 ns at the slow corner, and the SRAM clock
-pins arrive 0.283 ns ahead of the register mean (final-4, the flow's own extraction). The views
+The table gives the views' minimum and maximum clock tree path arcs (rising
+edge). Skew over all 7,990 register and SRAM clock pins is 0.598 ns at the slow
+corner, and the SRAM clock pins arrive 0.291 ns ahead of the register mean
+(release-3, the flow's own extraction). The views
 give the insertion as min and max clock tree path arcs at each corner. Balance
 the four instances so that their mean register arrivals differ by at most
 0.2 ns between neighbours, at every corner. Scan shift uses the same pin at
@@ -168,17 +171,17 @@ a shift neither reads nor writes a memory. Shift at 25 MHz in mode ``shift``.
 =====  =====  =========
 Chain  Flops  Wire (um)
 =====  =====  =========
-0      993    21,268
-1      993    19,675
-2      992    18,320
-3      992    17,270
-4      992    17,397
-5      992    17,653
-6      992    18,822
-7      992    19,709
+0      997    23,206
+1      997    19,574
+2      997    18,049
+3      997    17,351
+4      997    18,597
+5      997    18,164
+6      997    19,384
+7      997    20,662
 =====  =====  =========
 
-Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (run route-3). The chains are stitched by
+Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` (run release-3). The chains are stitched by
 placement, so their order of flops follows the layout and is listed in
 ``build/gilia_acq/reports/4_1_scan_chains.txt`` of the build.
 
@@ -210,31 +213,30 @@ Run the chip's TopMetal2 straps east to west across the block, VDD and VSS
 alternating, each net at a pitch of 151.2 um with the first VDD strap at
 y = 37.8 um and the first VSS strap at y = 113.4 um, and join them to the
 block's straps of the same net at every crossing. With feed points at exactly
-those crossings the static IR drop is 0.075% on VDD and 0.063% on VSS
-(release-1), against 3% a rail, so the chip's own drop down to TopMetal2 comes
-on top of it. The block draws 88.2 mW at the typical corner on the workload run
-of the testbench (release-1).
+those crossings the static IR drop is 0.083% on VDD and 0.055% on VSS
+(release-3), against 3% a rail, so the chip's own drop down to TopMetal2 comes
+on top of it. The block draws 77.8 mW at the typical corner on the workload run
+of the testbench (release-3; 88.2 mW in release 1.0.1).
 
 The draw depends on what the block is doing. ``make power`` measures each
 phase from the block's own state on the final netlist with extracted wires, at
-the typical corner and without glitches. For release 1.0.1 (run power-1):
+the typical corner and without glitches:
 
-=================================================  ===========
-Phase                                              Power (mW)
-=================================================  ===========
-Idle, no pass, after configuration                 5.3
-Configuration                                      10.2
-Capture at 6.138 Msps                              5.5
-Fill, the first 1,022 samples of each offset       36.9
-Accumulation                                       119.6
-=================================================  ===========
+=================================================  ================  ================
+Phase                                              Release 1.1 (mW)  Release 1.0.1
+                                                   run release-3     (mW) run power-1
+=================================================  ================  ================
+Idle, no pass, after configuration                 3.4               5.3
+Configuration                                      7.8               10.2
+Capture at 6.138 Msps                              3.6               5.5
+Fill, the first 1,022 samples of each offset       24.3              36.9
+Accumulation                                       108.1             119.6
+=================================================  ================  ================
 
 Accumulation is the sustained peak, so size the chip's supply for four
-instances searching at once (about 480 mW). A real pass of eight entries
+instances searching at once (about 430 mW). A real pass of eight entries
 (133,336 cycles of capture, then 16,086 of fill and 49,408 of accumulation)
-averages 36.4 mW an instance. The release 1.1 candidate on main lowers these
-to 3.6, 7.9, 3.8, 24.3 and 108.0 mW, and the real-pass average to 31.4 mW
-(run trial-2), but it is not released.
+averages 31.2 mW an instance (36.4 mW in release 1.0.1).
 
 Fill and density
 ----------------
@@ -245,8 +247,8 @@ chip's, checked on the chip's GDS with the block's layout in it. The abstract
 blocks Metal1 to TopMetal1 over the whole block outside its pins, so your fill
 over the block must come from a fill run on the chip's layout, not from routing
 tools that read the abstract. TopMetal2 is free. The added capacitance is
-covered by the slack of the signed-off run, +1.010 ns of setup at the slow
-corner and +0.077 ns of hold at the fast corner in mode ``func`` (release-1).
+covered by the slack of the signed-off run, +0.737 ns of setup at the slow
+corner and +0.055 ns of hold at the fast corner in mode ``func`` (release-3).
 If the chip's fill over the block could take more than that, time the block
 again with its wires extracted together with the fill.
 
@@ -255,7 +257,7 @@ DRC and LVS
 
 Sign-off ran the kit's DRC deck and LVS on the block's GDS with the SRAMs as
 black boxes. It takes the SRAM layouts out of the GDS, compares their pins, and
-checks spacing and shorts to their metal (release-1: no DRC marker, LVS
+checks spacing and shorts to their metal (release-3: no DRC marker, LVS
 clean). Its marker databases therefore hold nothing inside or between the
 SRAMs.
 

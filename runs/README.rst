@@ -269,3 +269,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - 11 data pins and 1 SRAM pin over before the stage, none after its edits
      - n/a
      - :doc:`probe-repair-1`
+   * - release-3
+     - release 1.1 built from nothing at 740e50e; sign-off with the release
+       bars, own checks, power
+     - +0.737
+     - 0.000
+     - +0.055 fast; abutted pair +0.157
+     - 0
+     - SIGNOFF PASS; 77.77 mW workload, 31.25 mW real pass
+     - 1,024,505
+     - :doc:`release-3`
