@@ -63,7 +63,7 @@ global-place: $(BUILD)/4_1_global_place.odb
 
 $(STAMPS)/4_1_global_place: $(BUILD)/3_pdn.odb FORCE
 	$(call stamp,$(BUILD)/3_pdn.odb constraints/$(TOP)_func.sdc \
-	  flow/setup.tcl flow/scan.tcl flow/global_place.tcl flow/layout_image.py)
+	  flow/setup.tcl flow/scan.tcl flow/spares.tcl flow/global_place.tcl flow/layout_image.py)
 
 $(BUILD)/4_1_global_place.odb: $(STAMPS)/4_1_global_place
 	$(call run,4_1_global_place,openroad -no_init -exit flow/global_place.tcl)

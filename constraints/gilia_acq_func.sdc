@@ -19,6 +19,16 @@ set_timing_derate -late 1.05 -net_delay
 # Keep scan_en low, because the shift mode times the scan paths
 set_case_analysis 0 [get_ports scan_en]
 
+# Open the spare clock gates for timing
+# Each spare gate's enable is tied low until a metal fix, which leaves the scan path out of
+# its register unclocked and the next scan input unconstrained in this mode. Timing the
+# spare registers as a fix would clock them keeps every endpoint constrained and lets the
+# tree balance them. The query may match nothing before the spares are placed.
+set spare_enables [get_pins -quiet spare_*_gate/GATE]
+if {[llength $spare_enables]} {
+  set_case_analysis 1 $spare_enables
+}
+
 # Port groups
 set chain_inputs [get_ports {sample_in_* config_in_* report_in_*}]
 set chain_outputs [get_ports {sample_out_* config_out_* report_out_*}]

@@ -563,6 +563,74 @@ pins, to which they connect. Vertical TopMetal1 straps, 3.0 um wide at a
 whose straps feed the block where they cross the TopMetal1 straps. The static IR
 drop is at most 3% of the supply on each rail.
 
+Spare cells
+-----------
+
+The block carries spare cells so that a fault found after the base layers are
+made can be fixed by changing metal and via layers alone. Such fixes are most
+likely in control: the detector's compare and report words, the report queue's
+insertion, the packet decoder's fields and the pass sequencer's states. Each is
+a few gates and perhaps a register or two, so the spares come as small modules
+of that mix, spread over every standard-cell region and denser where the
+control units sit.
+
+================= ======================== ===== =========
+Cell              Use                      Count Area, um2
+================= ======================== ===== =========
+``sdfrbpq_1``     register with reset      1     63.50
+``slgcp_1``       the register's own gate  1     30.84
+``nand2_1``       NAND                     2     14.52
+``nor2_1``        NOR                      2     14.52
+``a21oi_1``       AND-OR-invert            1     9.07
+``o21ai_1``       OR-AND-invert            1     9.07
+``xor2_1``        XOR                      1     14.52
+``mux2_1``        2:1 multiplexer          1     18.14
+``inv_1``         inverter                 2     10.88
+``inv_4``         strong inverter          1     10.89
+``buf_1``         buffer                   1     7.26
+``buf_4``         strong buffer            1     14.52
+``tiehi``         reset and enable ties    1     7.26
+``tielo``         input ties               4     29.04
+Module                                     20    254.03
+================= ======================== ===== =========
+
+A fix that needs two registers takes two neighbouring modules. Every module
+has its own tie cells, and no tie drives more than seven inputs, so a fix cuts
+one branch of one module's tie net and leaves its neighbours alone. Outputs
+stay open.
+
+The register needs a clock that works at a fix. On an ungated leaf it would
+take every clock edge and break the idle target, and left without a clock, the
+fix would add a ninth load to a leaf that the tree script built with eight, on
+a wire that was never balanced. The register therefore sits behind the
+module's own clock gate, which the tree drives and balances like every other
+small gate. The gate's enable is tied low, to be cut in metal at a fix, and its
+test enable is ``scan_en``. The spare registers take no clock in functional
+mode, shift on the scan chains like every other register and are clocked in
+``shift`` mode. A fix that needs a register only moves ties.
+
+The modules are added by ``flow/spares.tcl`` after global placement, at legal
+places that are fixed from then on, so legalization moves the logic around
+them. The script first places modules so that every register of the detector,
+report queue, packet decoder and pass sequencer lies within 80 um of a module's
+centre, then covers the rest of the placed cells within 178 um, first on a
+lattice of 250 um squares and then wherever a cell is still out of reach. With
+the module's own extent of about 15 um from its centre, this leaves room for
+legalization within the targets: every control register has a whole module
+within 100 um and every standard cell one within 200 um, both measured on the
+final database by ``make check-spares``. The module count follows from the
+placement, about 70, which is 17,500 um2 or about 1.7% of the standard-cell
+area, inside the 1 to 2% that the plan allows.
+
+No repair, resize or ECO stage may touch the spares. The gates other than the
+register and its clock gate, the tie cells and the tie nets are marked
+``dont_touch``. The register and the clock gate stay free, because the tree
+script buffers and balances the gate's output like any other clock net. The
+spares' places are fixed, and the spare check compares every spare's cell and
+place on the final database with the placed database. The project's hold-cell
+figure does not count spares, and the README gives utilization with and
+without them.
+
 Timing budgets
 --------------
 

@@ -2,6 +2,7 @@
 
 source flow/setup.tcl
 source flow/scan.tcl
+source flow/spares.tcl
 begin_stage 4_1_global_place
 
 read_views
@@ -14,6 +15,11 @@ set_dont_use $dont_use_cells
 # The macros take most of the utilization, so the cells alone fill about a quarter of the
 # free rows. A target density of 0.6 keeps each unit compact instead of spreading it thin.
 global_placement -density 0.6 -timing_driven -routability_driven
+
+# Add the spare cells where the placer left the logic
+# They take fixed places now, so that legalization works around them, and their flops join
+# the chains below like every other scan flop.
+add_spare_cells $report_dir/4_1_spares.txt
 
 # Stitch the scan chains along the placed flops
 stitch_scan_chains $report_dir/4_1_scan_chains.txt

@@ -48,7 +48,8 @@ set recorder [interp create]
 $recorder eval {
   set recorded {}
   foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
-    proc $query {patterns} [string map [list QUERY $query] {
+    proc $query {args} [string map [list QUERY $query] {
+      set patterns [lindex $args end]
       return [lmap pattern $patterns {list ::object QUERY $pattern}]
     }]
   }
