@@ -267,6 +267,14 @@ module pass_sequencer (
   control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
     !(!reset && state == IDLE && !start_request && !abort_request && !replay_valid && !replay_window_valid));
 
+  // Keep the replay gate check out of synthesis. Yosys removes assertions, but reading them first
+  // renumbers its internal nets, and ABC then maps the whole netlist differently.
+`ifndef SYNTHESIS
+  // Check the replay gate against the start, the end of capture and the replay valid
+  replay_gate_open: assert property (@(posedge replay_clk) disable iff (scan_en)
+    pass_start || capture_done || replay_valid);
+`endif
+
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->
     (state == IDLE && snapshot_valid == 1'b0 && replay_valid == 1'b0 && replay_window_valid == 1'b0));

@@ -263,6 +263,16 @@ module snapshot_buffer (
   control_gate_idle: assert property (@(posedge control_clock) disable iff (scan_en)
     !(!reset && !capture_accept && !replay_valid && !replay_window_valid && control == '0));
 
+  // Keep the memory checks out of synthesis. Yosys removes assertions, but reading them first
+  // renumbers its internal nets, and ABC then maps the whole netlist differently.
+`ifndef SYNTHESIS
+  // Check that each memory's read data holds while its enable is low
+  even_memory_idle: assert property (@(posedge clk) disable iff (scan_en)
+    $past(!memory_enable[0]) -> read_data[0] == $past(read_data[0]));
+  odd_memory_idle: assert property (@(posedge clk) disable iff (scan_en)
+    $past(!memory_enable[1]) -> read_data[1] == $past(read_data[1]));
+`endif
+
   // Check the reset values
   reset_values: assert property (@(posedge clk) $past(reset) ->
     (capture_count == '0 && write_strobe == 1'b0 && capture_done == 1'b0
