@@ -49,3 +49,34 @@ built = "build/gilia_acq/views/gilia_acq_*.lib"
 [[rebuilt]]
 committed = "views/gilia_acq_*.sdc"
 built = "build/gilia_acq/views/gilia_acq_*.sdc"
+
+# Gate enables stuck open or narrowed, which change no output and fail the bench only at an assertion
+[[fault]]
+name = "snapshot_odd_memory_enabled"
+patch = "tests/faults/snapshot_odd_memory_enabled.patch"
+fails = "bench"
+
+[[fault]]
+name = "sequencer_replay_gate_open"
+patch = "tests/faults/sequencer_replay_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "accumulator_control_gate_open"
+patch = "tests/faults/accumulator_control_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "queue_control_gate_open"
+patch = "tests/faults/queue_control_gate_open.patch"
+fails = "bench"
+
+[[fault]]
+name = "queue_gate_without_insert"
+patch = "tests/faults/queue_gate_without_insert.patch"
+fails = "bench"
+
+[[fault]]
+name = "tree_leaves_unheld"
+patch = "tests/faults/tree_leaves_unheld.patch"
+fails = "bench"
