@@ -279,3 +279,13 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - SIGNOFF PASS; 77.77 mW workload, 31.25 mW real pass
      - 1,024,505
      - :doc:`release-3`
+   * - fault-probe-1
+     - gate assertions for survivors 11 and 109, six stuck gates planted as
+       faults, mutants again
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - faults 6 of 6 caught, mutants unchanged at 26 of 30 and 18 of 20
+     - n/a
+     - :doc:`fault-probe-1`
