@@ -328,3 +328,34 @@ cites the line of that run that shows it.
        the SRAMs are read only in rounds 1 and 2 and written only in rounds 0
        and 1, so no access is spare.
      - run power-1
+
+Release 1.1 review
+------------------
+
+These findings came from a review of release 1.1 (release-3) and its records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - F2
+     - Mutant survivors 11 (the odd snapshot memory's ``A_MEN`` stuck at 1)
+       and 109 (the sequencer's replay gate enable stuck at 1) change only
+       power, so no bench run fails on them. No assertion covered either, and
+       a gate assertion seen failing once shows nothing if it is later
+       weakened or lost.
+     - medium
+     - Assertions ``odd_memory_idle`` (with ``even_memory_idle``) in the
+       snapshot buffer and ``replay_gate_open`` in the sequencer fail the
+       bench on each. Both stay survivors of the mutants check, because the
+       command's mutant runs leave the assertions out. Each is planted as a
+       ``[[fault]]`` of the sign-off configuration, with the four stuck gates
+       of gate-probe-1, so the ``faults`` check shows at every sign-off that
+       the bench fails on it.
+     - the ``faults`` check in every sign-off run, the release included;
+       run fault-probe-1

@@ -151,11 +151,14 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
 - The command's `mutants` check passes with four survivors in the main draw,
   exactly its bar, and two in the control draw (run release-3, the same draw as
   mutants-5), so any RTL change must run it again. Its mutant runs do not count
-  the RTL's assertions, which catch two survivors (a stuck-open line gate and
-  queue gate); no assertion covers survivor 109, the sequencer's replay gate
-  stuck open. `tests/proofs/run_proofs.sh` still proves three mutants
-  equivalent in CI and in `make signoff`, under input assumptions that are
-  argued, not proved. CI skips the slow bad input of one proof and says so.
+  the RTL's assertions, which catch four survivors (a stuck-open line gate,
+  queue gate and replay gate, and the odd snapshot memory enabled in every
+  cycle). The replay gate and the snapshot memory are planted as faults with
+  the four stuck gates of gate-probe-1, so sign-off's `faults` check shows that
+  the bench fails on each (run fault-probe-1). `tests/proofs/run_proofs.sh`
+  still proves three mutants equivalent in CI and in `make signoff`, under
+  input assumptions that are argued, not proved. CI skips the slow bad input of
+  one proof and says so.
 - Release 1.1's skew is 0.598 ns against the 0.6 ns limit, 2 ps to spare; it
   spans from accumulator SRAM 4's clock pin, 0.3 ns ahead of the register mean
   by design, to the snapshot's latest registers. The registers alone spread
