@@ -46,9 +46,13 @@ Every failing run stopped at the named assertion, for example::
     gilia_acq_tb.dut.u_snapshot.odd_memory_idle: 'assert' failed.
 
 The snapshot fault passes the ``packet_reset`` and ``idle`` runs, where every
-spurious read returns the word already at the memory's output. A copy with
-``odd_memory_idle`` deleted failed the check (``FAIL  faults  5 of 6 items
-passed, 200 s``, "no item of bench went from pass to fail" on
+spurious read returns the word already at the memory's output. The even
+memory's assertion is not planted. A copy with the even memory's enable tied to
+1 failed 8 of 10 bench runs at ``u_snapshot.even_memory_idle`` (``FAIL  bench
+5 of 13 items passed, 24 s``).
+
+A copy with ``odd_memory_idle`` deleted failed the check (``FAIL  faults  5 of
+6 items passed, 200 s``, "no item of bench went from pass to fail" on
 ``snapshot_odd_memory_enabled``), so a lost or weakened assertion now fails
 sign-off.
 
