@@ -21,6 +21,9 @@ global_placement -density 0.6 -timing_driven -routability_driven
 # the chains below like every other scan flop.
 add_spare_cells $report_dir/4_1_spares.txt
 
+# Read the constraints again, which open the spare gates for timing
+read_constraints $func_sdc
+
 # Stitch the scan chains along the placed flops
 stitch_scan_chains $report_dir/4_1_scan_chains.txt
 

@@ -239,7 +239,15 @@ proc check_supplies {args} {
 # Stop on any unconstrained endpoint, unclocked register or other gap in the constraints
 proc check_constrained {report} {
   check_setup -verbose > $report
-  set text [string trim [read_text $report]]
+
+  # Pass over the spare gates' enables, which the SDC opens against their ties on purpose
+  set lines [split [string trim [read_text $report]] \n]
+  set spare_pattern {STA-1521\] propagated logic value 0 differs from constraint value of 1 on pin spare_[0-9]+_gate/GATE\.$}
+  set spare_enables [llength [lsearch -all -regexp $lines $spare_pattern]]
+  set text [join [lsearch -all -inline -not -regexp $lines $spare_pattern] \n]
+  if {$spare_enables} {
+    note "Constraints: $spare_enables spare gate enables held open against their ties"
+  }
   if {$text ne ""} {
     utl::error FLW 8 "the constraints leave gaps, see $report:\n[join [lrange [split $text \n] 0 19] \n]"
   }
