@@ -622,10 +622,10 @@ final database by ``make check-spares``. The module count follows from the
 placement, about 70, which is 17,500 um2 or about 1.7% of the standard-cell
 area, inside the 1 to 2% that the plan allows.
 
-No repair, resize or ECO stage may touch the spares. The gates other than the
-register and its clock gate, the tie cells and the tie nets are marked
-``dont_touch``. The register and the clock gate stay free, because the tree
-script buffers and balances the gate's output like any other clock net. The
+No repair, resize or ECO stage may touch the spares. Every spare cell but the
+clock gate, and every tie net, is marked ``dont_touch``. The clock gate stays
+free, because the tree script puts its balancing chains in front of the gate's
+clock input, and the kit has no other size of it. The
 spares' places are fixed, and the spare check compares every spare's cell and
 place on the final database with the placed database. The project's hold-cell
 figure does not count spares, and the README gives utilization with and

@@ -309,11 +309,14 @@ proc add_spare_cells {report} {
     }
   }
 
-  # Keep repair off the gates, ties and tie nets
-  # Supplies are connected first, since global_connect passes over dont_touch cells.
+  # Keep repair off the spares and their tie nets
+  # Supplies are connected first, since global_connect passes over dont_touch cells. The
+  # clock gate stays free for the tree script's chains in front of it, and it has no other
+  # size. Placement repair upsized a free spare flop on its scan output, which overlapped
+  # its fixed neighbour.
   global_connect
   foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_flop_0 [$inst getName]] && ![string match *_gate [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && ![string match *_gate [$inst getName]]} {
       $inst setDoNotTouch 1
     }
   }
