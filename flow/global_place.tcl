@@ -27,8 +27,9 @@ read_constraints $func_sdc
 # Stitch the scan chains along the placed flops
 stitch_scan_chains $report_dir/4_1_scan_chains.txt
 
-# Hang the buffers that timing-driven placement added on the supplies
+# Hang the buffers that timing-driven placement added on the supplies, and keep the spares
 global_connect
+keep_spare_cells
 
 # Check macros, supplies and constraints
 # Cells are not on their rows yet, so the grid check covers macros and pins, and cells only by net.

@@ -309,23 +309,6 @@ proc add_spare_cells {report} {
     }
   }
 
-  # Keep repair off the spares and their tie nets
-  # Supplies are connected first, since global_connect passes over dont_touch cells. The
-  # clock gate stays free for the tree script's chains in front of it, and it has no other
-  # size. Placement repair upsized a free spare flop on its scan output, which overlapped
-  # its fixed neighbour.
-  global_connect
-  foreach inst [$block getInsts] {
-    if {[string match spare_* [$inst getName]] && ![string match *_gate [$inst getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-  foreach net [$block getNets] {
-    if {[regexp {^spare_[0-9]+_(high|low_[0-9]+)$} [$net getName]]} {
-      $net setDoNotTouch 1
-    }
-  }
-
   # Report the modules
   set spare_area 0.0
   foreach inst [$block getInsts] {
@@ -344,4 +327,28 @@ proc add_spare_cells {report} {
   note "Spares: $off_rows cells left off the rows by the placer were not counted"
   note [format "Spares: %d modules (%d for the control units), %.0f um2, %.2f%% of %.0f um2 of cells" \
     $::spare_count $control_modules $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
+}
+
+# Keep repair off the spares and their tie nets
+# Call this once the scan chains are stitched, since odb refuses to connect a pin of a
+# dont_touch cell. Supplies are connected first, because global_connect passes over such
+# cells. The clock gate stays free for the tree script's chains in front of it, and it has
+# no other size. Placement repair upsized a free spare flop on its scan output, which then
+# overlapped its fixed neighbour.
+proc keep_spare_cells {} {
+  set block [ord::get_db_block]
+  global_connect
+  set kept 0
+  foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && ![string match *_gate [$inst getName]]} {
+      $inst setDoNotTouch 1
+      incr kept
+    }
+  }
+  foreach net [$block getNets] {
+    if {[regexp {^spare_[0-9]+_(high|low_[0-9]+)$} [$net getName]]} {
+      $net setDoNotTouch 1
+    }
+  }
+  note "Spares: $kept cells and their tie nets kept from repair"
 }
