@@ -93,6 +93,23 @@ proc spare_box_taken {box} {
   return 0
 }
 
+# Find the nearest point on a row to a cell left off the rows
+proc spare_nearest_row {x y} {
+  set best [list $x $y]
+  set best_distance inf
+  foreach row $::spare_row_list {
+    lassign $row row_y x0 x1
+    set row_x [expr {min(max($x, $x0), $x1)}]
+    set middle [expr {$row_y + $::spare_row_height / 2}]
+    set distance [expr {hypot($row_x - $x, $middle - $y)}]
+    if {$distance < $best_distance} {
+      set best [list $row_x $middle]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # List the points that no module reaches
 proc spare_uncovered {points centres reach} {
   return [lmap point $points {
@@ -234,7 +251,7 @@ proc add_spare_cells {report} {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
 
-    # Leave out buffers that the placer left over a macro until legalization
+    # Take a buffer that the placer left over a macro to the row that legalization will find
     set row_key [expr {$first_row + int(floor(($y * $dbu - $first_row) / $row_step)) * $row_step}]
     set on_row 0
     if {[dict exists $::spare_row_spans $row_key]} {
@@ -245,8 +262,8 @@ proc add_spare_cells {report} {
       }
     }
     if {!$on_row} {
+      lassign [spare_nearest_row $x $y] x y
       incr off_rows
-      continue
     }
     lappend cells [list $x $y]
     set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
@@ -324,7 +341,7 @@ proc add_spare_cells {report} {
     incr index
   }
   close $handle
-  note "Spares: $off_rows cells left off the rows by the placer were not counted"
+  note "Spares: $off_rows cells off the rows counted at the nearest row"
   note [format "Spares: %d modules (%d for the control units), %.0f um2, %.2f%% of %.0f um2 of cells" \
     $::spare_count $control_modules $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
 }
