@@ -126,11 +126,19 @@ proc stitch_scan_chains {report} {
       lassign $flop inst x y
       set scan_data [$inst findITerm SCD]
       set scan_enable [$inst findITerm SCE]
+      set output [$inst findITerm Q]
+
+      # Reach a spare flop through its own scan buffers
+      set feed [$block findInst scan_[string map {_flop_0 {}} [$inst getName]]_data]
+      if {[string match spare_*_flop_0 [$inst getName]] && $feed ne "NULL"} {
+        set scan_data [$feed findITerm A]
+        set scan_enable [[$block findInst scan_[string map {_flop_0 {}} [$inst getName]]_enable] findITerm A]
+        set output [[$block findInst scan_[string map {_flop_0 {}} [$inst getName]]_out] findITerm X]
+      }
       $scan_data disconnect
       $scan_data connect $net
       $scan_enable disconnect
       $scan_enable connect $enable_net
-      set output [$inst findITerm Q]
       set net [$output getNet]
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block "scan_[$inst getName]_q"]

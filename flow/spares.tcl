@@ -198,6 +198,26 @@ proc add_spare_module {x y} {
   [$flop findITerm CLK] connect $gated
   [$flop findITerm RESET_B] connect $high
 
+  # Reach the flop's scan pins through buffers of its own
+  # Repair cannot move a pin of a dont_touch cell onto a new net (RSZ-3006), so every net at
+  # the flop stays short and untouched, and the chain and scan_en reach it through ordinary
+  # buffers beside the module. The buffers are not spares.
+  set buffer_x [expr {$x0 + ($width + 2 * $::spare_site_width) / 2}]
+  foreach {role input output} {data A X enable A X out A X} {
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_${prefix}_$role]
+    $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round(($y0 + $height) * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block scan_${prefix}_$role]
+    if {$role eq "out"} {
+      [$flop findITerm Q] connect $net
+      [$buffer findITerm A] connect $net
+    } else {
+      [$buffer findITerm X] connect $net
+      [$flop findITerm [expr {$role eq "data" ? "SCD" : "SCE"}]] connect $net
+    }
+  }
+  [[$block findInst scan_${prefix}_enable] findITerm A] connect $::spare_enable_net
+
   incr ::spare_count
   return [list [expr {($x0 + [lindex $box 2]) / 2}] [expr {($y0 + [lindex $box 3]) / 2}]]
 }
@@ -346,7 +366,7 @@ proc add_spare_cells {report} {
     $::spare_count $control_modules $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
 }
 
-# Keep repair off the spares and their tie nets
+# Keep repair off the spares and the nets at their pins
 # Call this once the scan chains are stitched, since odb refuses to connect a pin of a
 # dont_touch cell. Supplies are connected first, because global_connect passes over such
 # cells. The clock gate stays free for the tree script's chains in front of it, and it has
@@ -363,7 +383,7 @@ proc keep_spare_cells {} {
     }
   }
   foreach net [$block getNets] {
-    if {[regexp {^spare_[0-9]+_(high|low_[0-9]+)$} [$net getName]]} {
+    if {[regexp {^(spare_[0-9]+_(high|low_[0-9]+|clock)|scan_spare_[0-9]+_(data|enable|out))$} [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
