@@ -623,9 +623,14 @@ placement, about 70, which is 17,500 um2 or about 1.7% of the standard-cell
 area, inside the 1 to 2% that the plan allows.
 
 No repair, resize or ECO stage may touch the spares. Every spare cell but the
-clock gate, and every tie net, is marked ``dont_touch``. The clock gate stays
-free, because the tree script puts its balancing chains in front of the gate's
-clock input, and the kit has no other size of it. The
+clock gate, and every net at a spare's pins, is marked ``dont_touch``. The
+clock gate stays free, because the tree script puts its balancing chains in
+front of the gate's clock input, and the kit has no other size of it. Repair
+cannot move a pin of a ``dont_touch`` cell onto a new net, so the chain and
+``scan_en`` reach each spare register through three ordinary ``buf_1`` cells
+beside the module (``scan_spare_NN_data``, ``_enable`` and ``_out``), which
+repair may size and buffer around like any other scan cell. They are not
+spares. The
 spares' places are fixed, and the spare check compares every spare's cell and
 place on the final database with the placed database. The project's hold-cell
 figure does not count spares, and the README gives utilization with and
