@@ -402,13 +402,6 @@ proc split_loads {entries} {
   return [concat [split_loads [lrange $sorted 0 [expr {$first - 1}]]] [split_loads [lrange $sorted $first end]]]
 }
 
-# Measure the half perimeter of a group in um
-proc group_span {entries} {
-  set xs [lmap entry $entries {lindex $entry 1}]
-  set ys [lmap entry $entries {lindex $entry 2}]
-  return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-}
-
 # Estimate the load of a group in fF, its pins and a wire of 1.2 times its half perimeter
 proc group_load {entries} {
   set load 0.0
@@ -417,7 +410,10 @@ proc group_load {entries} {
     set cell [[[[lindex $entry 0] getInst] getMaster] getName]
     set load [expr {$load + ([dict exists $::input_loads $cell] ? [dict get $::input_loads $cell] : 3.0)}]
   }
-  return [expr {$load + 1.2 * [group_span $entries] * 0.15}]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$load + 1.2 * $span * 0.15}]
 }
 
 # Choose the smallest buffer for a load
@@ -434,27 +430,12 @@ proc buffer_for {load} {
   return [lindex $::buffer_sizes end]
 }
 
-# Choose the buffer for a group, the largest one for a long net
-# On release-3 the registers below buf_4 and buf_8 nets over 300 um came out of routing up
-# to 0.21 ns later than the placement estimate that balanced them, against 0.02 ns for the
-# median register, and those below buf_16 nets of 1200 um about 0.03 ns. The extracted wire
-# of such a net had up to 2.4 times the estimate's capacitance, which a buf_16 drives with
-# the least change in delay.
-set long_span 300.0
-proc group_cell {entries} {
-  if {[group_span $entries] > $::long_span} {
-    incr ::long_nets
-    return [lindex $::buffer_sizes end]
-  }
-  return [buffer_for [group_load $entries]]
-}
-
 # Drive each group from a buffer at its middle
 proc buffer_groups {groups} {
   foreach group $groups {
     set x [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 1}]] / [llength $group]}]
     set y [expr {[tcl::mathop::+ {*}[lmap entry $group {lindex $entry 2}]] / [llength $group]}]
-    insert_buffer -buffer_cell [group_cell [concat $group [list [list {} $x $y]]]] \
+    insert_buffer -buffer_cell [buffer_for [group_load [concat $group [list [list {} $x $y]]]]] \
       -load_pins [lmap entry $group {sta_pin [lindex $entry 0]}] \
       -location [list $x $y] -buffer_name clock_tree_$::tree_count -net_name clock_tree_${::tree_count}_out
     incr ::tree_count
@@ -477,7 +458,6 @@ proc load_kind {iterm} {
   return [expr {[[[$iterm getInst] getMaster] isBlock] ? "sram" : "register"}]
 }
 set tree_count 0
-set long_nets 0
 foreach net [clock_network_nets] {
   set entries [load_entries $net]
   set kinds {}
@@ -504,14 +484,14 @@ set gate_buffers 0
 dict for {gate net} $gate_nets {
   set entries [load_entries $net]
   lassign [$gate getLocation] x y
-  set group [concat $entries [list [list {} [microns $x] [microns $y]]]]
-  if {[group_load $group] <= 30.0} continue
-  insert_buffer -buffer_cell [group_cell $group] -load_pins [lmap entry $entries {sta_pin [lindex $entry 0]}] \
+  set load [group_load [concat $entries [list [list {} [microns $x] [microns $y]]]]]
+  if {$load <= 30.0} continue
+  insert_buffer -buffer_cell [buffer_for $load] -load_pins [lmap entry $entries {sta_pin [lindex $entry 0]}] \
     -location [list [microns $x] [microns $y]] -buffer_name clock_tree_$tree_count -net_name clock_tree_${tree_count}_out
   incr tree_count
   incr gate_buffers
 }
-note "Tree below the taps and clock gates: $tree_count buffers, $gate_buffers of them behind a clock gate, $long_nets of them buf_16 for a net over $long_span um"
+note "Tree below the taps and clock gates: $tree_count buffers, $gate_buffers of them behind a clock gate"
 
 # Balance the tree with chains of small buffers
 # The registers aim at the latest register arrival before balancing, which stays fixed, and
@@ -524,17 +504,11 @@ set sram_lead 0.3
 set chain_count 0
 
 # Put a chain of buffers in front of a pin
-# A buf_1 took 0.20 ns into a buf_16 input against 0.12 ns into the next chain cell, so a
-# buf_8 or buf_16 input gets a buf_4 as the cell next to it, which keeps the chain step.
-set heavy_chain_cell sg13g2_buf_4
 proc add_chain {iterm count} {
   lassign [[$iterm getInst] getLocation] x y
   set pin [sta_pin $iterm]
-  set master [[[$iterm getInst] getMaster] getName]
-  set heavy [expr {[dict exists $::input_loads $master] && [dict get $::input_loads $master] > 8.0}]
   for {set cell 0} {$cell < $count} {incr cell} {
-    set chain_master [expr {$heavy && $cell == $count - 1 ? $::heavy_chain_cell : $::chain_cell}]
-    insert_buffer -buffer_cell $chain_master -load_pins $pin -location [list [microns $x] [microns $y]] \
+    insert_buffer -buffer_cell $::chain_cell -load_pins $pin -location [list [microns $x] [microns $y]] \
       -buffer_name clock_delay_$::chain_count -net_name clock_delay_${::chain_count}_out
     incr ::chain_count
   }

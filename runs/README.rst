@@ -279,3 +279,14 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - SIGNOFF PASS; 77.77 mW workload, 31.25 mW real pass
      - 1,024,505
      - :doc:`release-3`
+   * - skew-probe-1
+     - detailed route of release-3's placement with long tree nets on
+       ``buf_16``; change taken back
+     - +0.470
+     - 0.000
+     - -0.014 fast
+     - n/a
+     - skew 0.630 ns at detailed route (release-3 0.672 ns), latest register
+       0.275 ns over the mean (0.239 ns)
+     - n/a
+     - :doc:`skew-probe-1`
