@@ -62,7 +62,7 @@ $(BUILD)/7_final.gds: $(STAMPS)/7_final
 # The repair stage routes again every net that the ECO left open, upsizes the drivers that
 # the ECO's rerouting pushed over their capacitance limit, buffers SRAM outputs near their
 # limit, and writes the final database, netlist, SPEFs and GDS.
-ECO_TCL := $(BACKEND_TCL) flow/eco.tcl flow/stream_gds.py flow/layout_image.py
+ECO_TCL := $(BACKEND_TCL) flow/eco.tcl flow/late_leaves.tcl flow/stream_gds.py flow/layout_image.py
 final: $(BUILD)/final.gds
 
 $(STAMPS)/8_1_eco: $(BUILD)/7_final.gds FORCE

@@ -399,6 +399,9 @@ foreach port $chain_outputs {
 }
 note "Chain outputs delayed: $output_delays"
 
+# Bring in the latest registers' clock leaves, then set the SRAM taps against their mean
+source flow/late_leaves.tcl
+
 # Delay the SRAM clock taps
 # A tap more than 50 ps early gets a cell in front, and the candidate nearest the target
 # stays. The smallest candidate adds about 90 ps, so a tap closer than that is kept. No delay
