@@ -554,11 +554,11 @@ The tree is balanced on the placement estimate, and a few leaves come out of
 routing later than that estimate said, mostly long nets below clock gates in
 crowded rows (run skew-probe-1). The ECO stage therefore reads the extracted
 tree, and upsizes each clock buffer between a register more than 0.15 ns past
-the register mean and its gate or tap, one step at a time, wherever that
-brings the late registers in without taking any register below it more than
-0.25 ns ahead of the mean. On release-3's routed database this took the latest
-register from 0.239 to 0.165 ns past the mean with 38 buffers. The SRAM taps
-are then set 0.3 ns ahead of the new mean.
+the register mean and the spine, through gates and taps, one step at a time,
+wherever that brings the late registers in without taking any register below
+it more than 0.25 ns ahead of the mean. On release-3's routed database this
+took the latest register from 0.239 to 0.135 ns past the mean with 41
+buffers. The SRAM taps are then set 0.3 ns ahead of the new mean.
 
 The insertion budget is 1.3 ns for the port and spine, 0.9 ns for gates and
 leaves and 0.5 ns of margin.

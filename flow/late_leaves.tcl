@@ -2,12 +2,12 @@
 
 # The tree is balanced on the placement estimate, and a few leaves come out of routing up to
 # 0.2 ns later than that estimate, mostly long buf_2 to buf_8 nets below clock gates in
-# crowded rows (run skew-probe-1). Each clock buffer between such a register and its gate or
-# tap is upsized one step while that brings its late registers in, and no register below it
-# falls more than the SRAM lead ahead of the register mean.
+# crowded rows (run skew-probe-1). Each clock buffer between such a register and the spine,
+# through gates and taps, is upsized one step while that brings its late registers in and no
+# register below it falls more than the SRAM lead ahead of the register mean.
 set late_margin 0.15
 set early_limit 0.25
-set late_stops {clock_tap_* clock_spine_* clock_branch_*}
+set late_stops {clock_spine_* clock_branch_*}
 
 # List the register clock pins and their mean
 set register_pins {}
@@ -28,8 +28,11 @@ proc registers_below {name} {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       set output [$inst findITerm X]
+      set gated [$inst findITerm GCLK]
       if {[string match sg13g2_buf_* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
         lappend nets [$output getNet]
+      } elseif {$gated ne "NULL" && [$gated getNet] ne "NULL"} {
+        lappend nets [$gated getNet]
       } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
         lappend pins [get_pins [$inst getName]/CLK]
       }
@@ -52,11 +55,24 @@ for {set round 0} {$round < 3} {incr round} {
     set iterm [sta::sta_to_db_pin $pin]
     set depth 0
     while {[$iterm getNet] ne "NULL"} {
-      set driver [net_driver [$iterm getNet]]
+      set driver {}
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq ""} break
       set inst [$driver getInst]
       set name [$inst getName]
       set master [[$inst getMaster] getName]
-      if {![string match sg13g2_buf_* $master] || [lsearch -glob $late_stops $name] >= 0 || [$inst isDoNotTouch]} break
+      if {[lsearch -glob $late_stops $name] >= 0} break
+
+      # Pass through a clock gate to the buffers above it
+      if {[$inst findITerm GCLK] ne "NULL"} {
+        set iterm [$inst findITerm CLK]
+        continue
+      }
+      if {![string match sg13g2_buf_* $master] || [$inst isDoNotTouch]} break
       if {![dict exists $late_cells $name]} {
         dict set late_cells $name [list $depth 0.0]
       }
@@ -67,6 +83,9 @@ for {set round 0} {$round < 3} {incr round} {
     }
   }
   set kept $upsized
+  if {!$round} {
+    set first_late $late_count
+  }
   foreach entry [lsort -real -decreasing -index 2 [lsort -integer -index 1 [lmap {name values} $late_cells {
     list $name {*}$values
   }]]] {
@@ -91,4 +110,4 @@ for {set round 0} {$round < 3} {incr round} {
 }
 set latest [tcl::mathfunc::max {*}[lmap pin $register_pins {get_property $pin arrival_max_rise}]]
 note [format "Late clock leaves: %d registers over %.2f ns past the mean of %.3f ns, %d buffers tried, %d upsized; latest register %.3f ns past the mean" \
-  $late_count $late_margin $late_mean $tried $upsized [expr {$latest - $late_mean}]]
+  $first_late $late_margin $late_mean $tried $upsized [expr {$latest - $late_mean}]]
