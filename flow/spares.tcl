@@ -201,13 +201,14 @@ proc add_spare_module {x y} {
   # Reach the flop's scan pins through buffers of its own
   # Repair cannot move a pin of a dont_touch cell onto a new net (RSZ-3006), so every net at
   # the flop stays short and untouched, and the chain and scan_en reach it through ordinary
-  # buffers beside the module. The buffers are not spares.
+  # buffers beside the module. The buffers are not spares. Their nets are named apart from
+  # them, since a Verilog module cannot hold a net and an instance of one name.
   set buffer_x [expr {$x0 + ($width + 2 * $::spare_site_width) / 2}]
-  foreach {role input output} {data A X enable A X out A X} {
+  foreach {role pin} {data scd enable sce out q} {
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] scan_${prefix}_$role]
     $buffer setLocation [expr {round($buffer_x * $dbu)}] [expr {round(($y0 + $height) * $dbu)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block scan_${prefix}_$role]
+    set net [odb::dbNet_create $block scan_${prefix}_$pin]
     if {$role eq "out"} {
       [$flop findITerm Q] connect $net
       [$buffer findITerm A] connect $net
@@ -383,7 +384,7 @@ proc keep_spare_cells {} {
     }
   }
   foreach net [$block getNets] {
-    if {[regexp {^(spare_[0-9]+_(high|low_[0-9]+|clock)|scan_spare_[0-9]+_(data|enable|out))$} [$net getName]]} {
+    if {[regexp {^(spare_[0-9]+_(high|low_[0-9]+|clock)|scan_spare_[0-9]+_(scd|sce|q))$} [$net getName]]} {
       $net setDoNotTouch 1
     }
   }
