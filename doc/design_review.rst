@@ -343,6 +343,18 @@ These findings came from a review of release 1.1 (release-3) and its records.
      - Severity
      - Fix
      - Test or run
+   * - F1
+     - Skew is 0.598 ns against 0.6 ns, from accumulator SRAM 4's clock pin
+       (0.3 ns ahead by design) to the snapshot's ``held_word`` registers. A
+       fix in metal adds wire to a leaf, so 2 ps is not enough.
+     - medium
+     - The tree is balanced on the placement estimate, and a few leaves below
+       clock gates come out of routing up to 0.2 ns later (run skew-probe-1,
+       whose rule of ``buf_16`` on every long tree net was taken back). The
+       ECO stage now upsizes the clock buffers above registers more than
+       0.15 ns past the register mean, on the extracted tree, before it sets
+       the SRAM taps.
+     - run trial-3 (``make check-clock``, sign-off ``clocks``)
    * - F2
      - Mutant survivors 11 (the odd snapshot memory's ``A_MEN`` stuck at 1)
        and 109 (the sequencer's replay gate enable stuck at 1) change only
@@ -359,3 +371,64 @@ These findings came from a review of release 1.1 (release-3) and its records.
        the bench fails on it.
      - the ``faults`` check in every sign-off run, the release included;
        run fault-probe-1
+   * - F3
+     - Release-3 was built across three commits, the clone pulled twice while
+       stages waited.
+     - low
+     - A candidate build (trial-3) is fixed until it passes sign-off, its
+       moved figures are recorded with ``--record --only`` and its views
+       committed, and the release is built from that commit in a fresh clone
+       with an empty build folder, in one pass.
+     - run trial-3; the release run
+   * - E1
+     - A spare flop has no clock that works at a fix. On an ungated leaf it
+       takes the clock every cycle and breaks the idle target, and left
+       unclocked, the fix must add a ninth load to a leaf built with eight, on
+       a wire that was never balanced.
+     - high
+     - Each module's flop sits behind the module's own clock gate, which the
+       tree drives and balances like every other gate. The gate's enable is
+       tied low and its test enable is ``scan_en``, so the flop shifts on the
+       chains and takes no clock in idle, and a fix only moves a tie.
+     - the ``idle`` run with spare flops counted (``make power``,
+       ``make check-power-spares``); run eco-probe-1 (skew, insertion and the
+       largest clock fanout after a spare flop is wired)
+   * - E2
+     - A probe of two inverters in series keeps the function, so it passes the
+       frozen check with ``logic`` kept and ``equiv`` against the old
+       synthesis. A real fix changes function and fails both.
+     - high
+     - The probe is a small functional change from an RTL patch that needs a
+       spare flop and two spare gates. Its frozen check keeps base layers,
+       placement, pins and outline but not logic, and ``equiv`` compares with
+       the patched RTL's synthesis.
+     - run eco-probe-1, with the frozen check failing on a copy with one cell
+       moved
+   * - E3
+     - The power script stops on any register or gate whose name it cannot
+       place, and its idle check reads clock-gate pulses, so a spare flop on
+       an ungated leaf could never fail it.
+     - high
+     - Spares get a unit of their own, and every power run counts the clock
+       edges at each spare flop's clock pin and fails on any.
+     - ``make check-power-spares``, failing on a copy with a spare flop on an
+       ungated leaf; ``make power`` on trial-3
+   * - E4
+     - An RTL assertion shown to fire once cannot close survivors 11 and 109,
+       since the command's mutant runs leave the assertions out, and nothing
+       fails later if an assertion is weakened or lost.
+     - medium
+     - Each fault is planted as a ``[[fault]]`` whose bench must fail, with
+       gate-probe-1's stuck gates, and 11 and 109 stay listed as survivors
+       (F2).
+     - the ``faults`` check in every sign-off run, the release included;
+       run fault-probe-1
+   * - E5
+     - A release run in one pass compares its figures with ``runs/signoff.csv``
+       within 2% and the views exactly, and cannot record. Spares and the tree
+       change move area, power and clock arcs, so a release built before
+       recording stops.
+     - medium
+     - The candidate's moved figures are recorded with ``--record --only`` and
+       its views committed before the release builds that commit (F3).
+     - run trial-3
