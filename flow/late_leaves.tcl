@@ -95,12 +95,12 @@ for {set round 0} {$round < 3} {incr round} {
     if {$larger eq ""} continue
     set pins [registers_below $name]
     if {![llength $pins]} continue
-    set before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+    set latest_before [tcl::mathfunc::max {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
     replace_cell $name $larger
     incr tried
     set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
-    set after [tcl::mathfunc::max {*}$arrivals]
-    if {$after < $before - 0.005 && [tcl::mathfunc::min {*}$arrivals] > $late_mean - $early_limit} {
+    set latest_after [tcl::mathfunc::max {*}$arrivals]
+    if {$latest_after < $latest_before - 0.005 && [tcl::mathfunc::min {*}$arrivals] > $late_mean - $early_limit} {
       incr upsized
     } else {
       replace_cell $name $master
