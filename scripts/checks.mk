@@ -24,6 +24,7 @@ CHECK_LEF_PINS_ARGUMENTS = $(CHECK_ROUTED_DB) rtl/$(TOP).sv constraints/$(TOP)_f
 CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
 
 .PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-macro-edges check-faults
+.PHONY: check-spares check-spares-placed
 
 checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef
 
@@ -41,6 +42,13 @@ check-scan:
 
 check-abutted:
 	scripts/abutted_sta.tcl $(CHECK_NETLIST) $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW)
+
+# Spare distances on the final database, and its spares against those placed
+check-spares:
+	scripts/check_spares.tcl $(CHECK_ROUTED_DB) $(CHECK_PLACED_DB)
+
+check-spares-placed:
+	scripts/check_spares.tcl $(CHECK_PLACED_DB)
 
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
