@@ -111,4 +111,10 @@ check-faults:
 	$(call expect_failure,lef_metal,LEF PINS FAIL: .* metal area on Metal3 is .* in the abstract,$(CHECK_LEF_PINS) $(CHECK_FAULTS)/lef_metal.lef $(CHECK_LEF_PINS_ARGUMENTS))
 	tests/faults/macro_edge_marker.py $(CHECK_DEF) $$(ls $(CHECK_EDGE_DRC)/edges/*.lyrdb | head -n 1) $(CHECK_FAULTS)/macro_edges.lyrdb
 	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
+	tests/faults/spare_damage.tcl channel $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_channel.odb
+	$(call expect_failure,spares_channel,FAIL [0-9]+ control registers are farther than 100 um,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_channel.odb)
+	tests/faults/spare_damage.tcl broken $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_broken.odb
+	$(call expect_failure,spares_broken,FAIL module spare_[0-9]+ is not whole: it lacks,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_broken.odb)
+	tests/faults/spare_damage.tcl moved $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_moved.odb
+	$(call expect_failure,spares_moved,FAIL [0-9]+ spare changes since placement,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_moved.odb $(CHECK_PLACED_DB))
 	@echo "faults: every check failed on its bad input"
