@@ -24,7 +24,7 @@ CHECK_LEF_PINS_ARGUMENTS = $(CHECK_ROUTED_DB) rtl/$(TOP).sv constraints/$(TOP)_f
 CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
 
 .PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-macro-edges check-faults
-.PHONY: check-spares check-spares-placed
+.PHONY: check-spares check-spares-placed spare-map
 
 checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef
 
@@ -49,6 +49,11 @@ check-spares:
 
 check-spares-placed:
 	scripts/check_spares.tcl $(CHECK_PLACED_DB)
+
+# Write the committed spare map from the final database
+SPARE_MAP ?= views/$(TOP)_spares.csv
+spare-map:
+	scripts/spare_map.tcl $(CHECK_ROUTED_DB) $(SPARE_MAP)
 
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
