@@ -7,28 +7,32 @@ set control_target 100.0
 set cell_target 200.0
 set control_units {u_detector u_queue u_decoder u_sequencer}
 
-# Module mix: cell name and master
+# Module mix: cell name, master and the inputs on the module's ties
 set module_cells {
-  flop_0 sg13g2_sdfrbpq_1
-  gate   sg13g2_slgcp_1
-  hi     sg13g2_tiehi
-  lo_0   sg13g2_tielo
-  lo_1   sg13g2_tielo
-  lo_2   sg13g2_tielo
-  lo_3   sg13g2_tielo
-  mux    sg13g2_mux2_1
-  xor    sg13g2_xor2_1
-  nand_0 sg13g2_nand2_1
-  nand_1 sg13g2_nand2_1
-  nor_0  sg13g2_nor2_1
-  nor_1  sg13g2_nor2_1
-  aoi    sg13g2_a21oi_1
-  oai    sg13g2_o21ai_1
-  inv_0  sg13g2_inv_1
-  inv_1  sg13g2_inv_1
-  inv_2  sg13g2_inv_4
-  buf_0  sg13g2_buf_1
-  buf_1  sg13g2_buf_4
+  flop_0 sg13g2_sdfrbpq_1 {D low RESET_B high}
+  gate   sg13g2_slgcp_1   {GATE low}
+  hi     sg13g2_tiehi     {}
+  lo_0   sg13g2_tielo     {}
+  lo_1   sg13g2_tielo     {}
+  lo_2   sg13g2_tielo     {}
+  lo_3   sg13g2_tielo     {}
+  mux    sg13g2_mux2_1    {A0 low A1 low S low}
+  xor    sg13g2_xor2_1    {A low B low}
+  nand_0 sg13g2_nand2_1   {A low B low}
+  nand_1 sg13g2_nand2_1   {A low B low}
+  nor_0  sg13g2_nor2_1    {A low B low}
+  nor_1  sg13g2_nor2_1    {A low B low}
+  aoi    sg13g2_a21oi_1   {A1 low A2 low B1 low}
+  oai    sg13g2_o21ai_1   {A1 low A2 low B1 low}
+  inv_0  sg13g2_inv_1     {A low}
+  inv_1  sg13g2_inv_1     {A low}
+  inv_2  sg13g2_inv_4     {A low}
+  buf_0  sg13g2_buf_1     {A low}
+  buf_1  sg13g2_buf_4     {A low}
+}
+set module_mix {}
+foreach {name master ties} $module_cells {
+  dict set module_mix $name [list $master $ties]
 }
 set module_nets {high low_0 low_1 low_2 low_3}
 
@@ -153,35 +157,72 @@ if {![dict size $modules]} {
   stop "no spare cell found (no instance named spare_NN_*)"
 }
 
+# Name what is wrong with one cell of a module
+# A tie input must be on one of the module's own tie nets, driven by the module's own tie cell.
+proc cell_problems {module name inst} {
+  lassign [dict get $::module_mix $name] master ties
+  if {[[$inst getMaster] getName] ne $master} {
+    return [list "has ${module}_$name as [[$inst getMaster] getName], not $master"]
+  }
+  if {![$inst isPlaced]} {
+    return [list "has ${module}_$name unplaced"]
+  }
+  set problems {}
+  foreach {pin level} $ties {
+    set net [[$inst findITerm $pin] getNet]
+    set tie [expr {$level eq "high" ? "${module}_hi" : "${module}_lo_*"}]
+    set driver ""
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [[$iterm getInst] getName]
+        }
+      }
+    }
+    if {$net eq "NULL" || ![string match ${module}_${level}* [$net getName]] || ![string match $tie $driver]} {
+      lappend problems "has ${module}_$name/$pin off its tie $level"
+    }
+  }
+  return $problems
+}
+
 # Check that every module is whole
 set whole {}
 set spare_count 0
 set spare_area 0.0
 dict for {module insts} $modules {
   set problems {}
+  set unpowered 0
   dict for {name inst} $insts {
     incr spare_count
     set spare_area [expr {$spare_area + [area $inst]}]
-    if {![dict exists $module_cells $name]} {
+    if {![dict exists $module_mix $name]} {
       lappend problems "has an unexpected cell ${module}_$name"
     }
-  }
-  dict for {name master} $module_cells {
-    if {![dict exists $insts $name]} {
-      lappend problems "lacks ${module}_$name"
-    } elseif {[[[dict get $insts $name] getMaster] getName] ne $master} {
-      lappend problems "has ${module}_$name as [[[dict get $insts $name] getMaster] getName], not $master"
-    } elseif {![[dict get $insts $name] isPlaced]} {
-      lappend problems "has ${module}_$name unplaced"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr unpowered
+      }
     }
+  }
+  if {$unpowered} {
+    lappend problems "has [expr {$unpowered == 1 ? "a supply pin" : "$unpowered supply pins"}] on no supply net"
   }
   foreach net $module_nets {
     if {[$block findNet ${module}_$net] eq "NULL"} {
       lappend problems "lacks its tie net ${module}_$net"
     }
   }
+  foreach name [dict keys $module_mix] {
+    if {![dict exists $insts $name]} {
+      lappend problems "lacks ${module}_$name"
+    } else {
+      lappend problems {*}[cell_problems $module $name [dict get $insts $name]]
+    }
+  }
   if {[llength $problems]} {
-    fail "module $module is not whole: it [join $problems {, }]"
+    set more [expr {[llength $problems] > 4 ? " and [expr {[llength $problems] - 4}] more" : ""}]
+    fail "module $module is not whole: it [join [lrange $problems 0 3] {, }]$more"
     continue
   }
   dict set whole $module $insts

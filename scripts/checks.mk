@@ -26,7 +26,7 @@ CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_P
 .PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-macro-edges check-faults
 .PHONY: check-spares check-spares-placed spare-map
 
-checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef
+checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-spares
 
 check-floorplan:
 	scripts/check_floorplan.tcl $(CHECK_PLACED_DB)
@@ -119,7 +119,7 @@ check-faults:
 	tests/faults/spare_damage.tcl channel $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_channel.odb
 	$(call expect_failure,spares_channel,FAIL [0-9]+ control registers are farther than 100 um,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_channel.odb)
 	tests/faults/spare_damage.tcl broken $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_broken.odb
-	$(call expect_failure,spares_broken,FAIL module spare_[0-9]+ is not whole: it lacks,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_broken.odb)
+	$(call expect_failure,spares_broken,FAIL module spare_[0-9]+ is not whole: it has a supply pin on no supply net. has spare_[0-9]+_xor/B off its tie low. lacks spare_[0-9]+_nor_1. has spare_[0-9]+_inv_2 as sg13g2_inv_1,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_broken.odb)
 	tests/faults/spare_damage.tcl moved $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_moved.odb
 	$(call expect_failure,spares_moved,FAIL [0-9]+ spare changes since placement,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_moved.odb $(CHECK_PLACED_DB))
 	@echo "faults: every check failed on its bad input"

@@ -4,7 +4,8 @@ exec env CHECK_ARGUMENTS="$*" openroad -no_init -no_splash -exit "$0"
 
 # Writes a copy of a database with spares damaged in one of three ways:
 #   channel  every module in the centre channel removed, cells and nets
-#   broken   one module loses its nor_1 and gets an inv_1 in place of its inv_2
+#   broken   one module loses its nor_1, gets an inv_1 in place of its inv_2, its xor's input B
+#            off the tie and its buf_1's VDD off the supply
 #   moved    one spare moved by one site and another turned
 # Never use the copy for anything but the check.
 
@@ -85,7 +86,9 @@ if {$mode eq "broken"} {
   set module [lindex [dict keys $modules] [expr {[dict size $modules] / 2}]]
   odb::dbInst_destroy [dict get $modules $module nor_1]
   [dict get $modules $module inv_2] swapMaster [[ord::get_db] findMaster sg13g2_inv_1]
-  puts "damage: removed ${module}_nor_1 and made ${module}_inv_2 an sg13g2_inv_1"
+  [[dict get $modules $module xor] findITerm B] disconnect
+  [[dict get $modules $module buf_1] findITerm VDD] disconnect
+  puts "damage: removed ${module}_nor_1, made ${module}_inv_2 an sg13g2_inv_1, opened ${module}_xor/B and ${module}_buf_1/VDD"
 }
 
 if {$mode eq "moved"} {
