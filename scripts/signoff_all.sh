@@ -57,6 +57,7 @@ check "scan shift" make check-scan
 check "abutted instances" make check-abutted
 check "timing models" make check-models
 check "abstract against the database" make check-lef
+check "spare modules" make check-spares
 check "DRC markers along the SRAMs" make check-macro-edges
 check "own mutant proofs" env PROOFS_SLOW=1 bash tests/proofs/run_proofs.sh
 check "own checks on bad inputs" make check-faults
