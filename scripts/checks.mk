@@ -50,10 +50,11 @@ check-spares:
 check-spares-placed:
 	scripts/check_spares.tcl $(CHECK_PLACED_DB)
 
-# Write the committed spare map from the final database
+# Write the committed spare map from the final database, naming the run when SPARE_MAP_RUN is set
 SPARE_MAP ?= views/$(TOP)_spares.csv
+SPARE_MAP_RUN ?=
 spare-map:
-	scripts/spare_map.tcl $(CHECK_ROUTED_DB) $(SPARE_MAP)
+	scripts/spare_map.tcl $(CHECK_ROUTED_DB) $(SPARE_MAP) $(SPARE_MAP_RUN)
 
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
