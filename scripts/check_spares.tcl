@@ -312,8 +312,8 @@ proc judge {label points target} {
     say [format "  %.1f um %s at (%.1f, %.1f) um, nearest %s" {*}$item]
   }
   if {$over} {
-    fail [format "%d %s are farther than %.0f um from a whole module, the worst %.1f um (%s)" \
-      $over $label $target $distance $name]
+    fail [format "%s: %d of %d over %.0f um from a whole module, the worst %.1f um (%s)" \
+      $label $over [llength $points] $target $distance $name]
   }
 }
 judge "control registers" $controls $control_target
@@ -375,7 +375,7 @@ if {[llength $arguments] == 2} {
     say "  and [expr {[llength $changes] - 20}] more"
   }
   if {[llength $changes]} {
-    fail "[llength $changes] spare changes since placement, such as [lindex $changes 0]"
+    fail "spares changed since placement: [llength $changes] changes, such as [lindex $changes 0]"
   } else {
     say "all $compared spares of the placed database kept their names, cells, places and orientations"
   }

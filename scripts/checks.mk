@@ -118,9 +118,9 @@ check-faults:
 	tests/faults/macro_edge_marker.py $(CHECK_DEF) $$(ls $(CHECK_EDGE_DRC)/edges/*.lyrdb | head -n 1) $(CHECK_FAULTS)/macro_edges.lyrdb
 	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
 	tests/faults/spare_damage.tcl channel $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_channel.odb
-	$(call expect_failure,spares_channel,FAIL [0-9]+ control registers are farther than 100 um,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_channel.odb)
+	$(call expect_failure,spares_channel,FAIL control registers: [0-9]+ of [0-9]+ over 100 um,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_channel.odb)
 	tests/faults/spare_damage.tcl broken $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_broken.odb
 	$(call expect_failure,spares_broken,FAIL module spare_[0-9]+ is not whole: it has a supply pin on no supply net. has spare_[0-9]+_xor/B off its tie low. lacks spare_[0-9]+_nor_1. has spare_[0-9]+_inv_2 as sg13g2_inv_1,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_broken.odb)
 	tests/faults/spare_damage.tcl moved $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_moved.odb
-	$(call expect_failure,spares_moved,FAIL [0-9]+ spare changes since placement,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_moved.odb $(CHECK_PLACED_DB))
+	$(call expect_failure,spares_moved,FAIL spares changed since placement: [0-9]+ changes,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_moved.odb $(CHECK_PLACED_DB))
 	@echo "faults: every check failed on its bad input"
