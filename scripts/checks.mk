@@ -24,8 +24,9 @@ CHECK_LEF_PINS_ARGUMENTS = $(CHECK_ROUTED_DB) rtl/$(TOP).sv constraints/$(TOP)_f
 CHECK_SCAN_INPUT ?= $(if $(wildcard $(CHECK_NETLIST)),$(CHECK_NETLIST),$(CHECK_PLACED_DB))
 
 .PHONY: checks check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-macro-edges check-faults
+.PHONY: check-spares check-spares-placed spare-map
 
-checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef
+checks: check-floorplan check-clock check-hold check-scan check-abutted check-models check-lef check-spares
 
 check-floorplan:
 	scripts/check_floorplan.tcl $(CHECK_PLACED_DB)
@@ -41,6 +42,19 @@ check-scan:
 
 check-abutted:
 	scripts/abutted_sta.tcl $(CHECK_NETLIST) $(CHECK_SPEF_FAST) $(CHECK_SPEF_SLOW)
+
+# Spare distances on the final database, and its spares against those placed
+check-spares:
+	scripts/check_spares.tcl $(CHECK_ROUTED_DB) $(CHECK_PLACED_DB)
+
+check-spares-placed:
+	scripts/check_spares.tcl $(CHECK_PLACED_DB)
+
+# Write the committed spare map from the final database, naming the run when SPARE_MAP_RUN is set
+SPARE_MAP ?= views/$(TOP)_spares.csv
+SPARE_MAP_RUN ?=
+spare-map:
+	scripts/spare_map.tcl $(CHECK_ROUTED_DB) $(SPARE_MAP) $(SPARE_MAP_RUN)
 
 check-lef:
 	scripts/check_lef.tcl $(CHECK_VIEWS)/$(TOP).lef $(CHECK_ROUTED_DB)
@@ -103,4 +117,10 @@ check-faults:
 	$(call expect_failure,lef_metal,LEF PINS FAIL: .* metal area on Metal3 is .* in the abstract,$(CHECK_LEF_PINS) $(CHECK_FAULTS)/lef_metal.lef $(CHECK_LEF_PINS_ARGUMENTS))
 	tests/faults/macro_edge_marker.py $(CHECK_DEF) $$(ls $(CHECK_EDGE_DRC)/edges/*.lyrdb | head -n 1) $(CHECK_FAULTS)/macro_edges.lyrdb
 	$(call expect_failure,macro_edges,MARKERS FAIL: [0-9]+ markers,$(PYTHON_EXE) scripts/macro_edge_markers.py $(CHECK_DEF) $(CHECK_FAULTS)/macro_edges.lyrdb --lef $(SRAM_LEFS))
+	tests/faults/spare_damage.tcl channel $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_channel.odb
+	$(call expect_failure,spares_channel,FAIL control registers: [0-9]+ of [0-9]+ over 100 um,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_channel.odb)
+	tests/faults/spare_damage.tcl broken $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_broken.odb
+	$(call expect_failure,spares_broken,FAIL module spare_[0-9]+ is not whole: it has a supply pin on no supply net. has spare_[0-9]+_xor/B off its tie low. lacks spare_[0-9]+_nor_1. has spare_[0-9]+_inv_2 as sg13g2_inv_1,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_broken.odb)
+	tests/faults/spare_damage.tcl moved $(CHECK_PLACED_DB) $(CHECK_FAULTS)/spares_moved.odb
+	$(call expect_failure,spares_moved,FAIL spares changed since placement: [0-9]+ changes,scripts/check_spares.tcl $(CHECK_FAULTS)/spares_moved.odb $(CHECK_PLACED_DB))
 	@echo "faults: every check failed on its bad input"
