@@ -136,7 +136,10 @@ foreach inst [$block getInsts] {
   set point [centre $inst]
   lappend cells [list [$inst getName] {*}$point]
   set cell_area [expr {$cell_area + [area $inst]}]
-  if {[$master isSequential] && [lindex [split [$inst getName] .] 0] in $control_units} {
+  # Count the flip-flops as registers, not the clock gates
+  # The tree stage moves a wide gate to the middle of its registers after the spares are
+  # placed, so a control unit's gates are held to the standard-cell target instead.
+  if {[$master isSequential] && [$master findMTerm GCLK] eq "NULL" && [lindex [split [$inst getName] .] 0] in $control_units} {
     lappend controls [list [$inst getName] {*}$point]
     dict incr control_kinds [$master getName]
   }
