@@ -94,6 +94,15 @@ set_clock_uncertainty 0 [get_clocks clk]
 set_input_delay 0 -clock clk [lsearch -all -inline -not -exact [all_inputs] [get_ports clk]]
 set derated [model_figures]
 unset_timing_derate
+
+# Read every sink's early arrival before the plain figures
+# Read first behind the input paths after the derates went, an SRAM clock pin gave an early
+# arrival of 0 ns in trial-3's shift model (21.6 ns off the model). Reading the sinks
+# first gave its true 1.635 ns. Invalidating the arrivals did not help.
+foreach pin [all_registers -clock_pins] {
+  get_property $pin arrival_min_rise
+  get_property $pin arrival_min_fall
+}
 set plain [model_figures]
 
 # Time every output at each load of the model's delay tables, without derates
