@@ -44,6 +44,12 @@ struct Watch {
   std::vector<std::vector<uint64_t>> edges;  // [phase][state]
 };
 
+struct EdgeCount {
+  std::string name;
+  std::string net;
+  int slot = -1;
+};
+
 class Counter {
  public:
   // Read the watch file: roles of the phase nets and the memory ports to watch
@@ -72,6 +78,11 @@ class Counter {
         while (fields >> pin) watch.pins.push_back(pin);
         if (watch.pins.empty() || watch.pins.size() > 8) fail("bad watch line in " + path + ": " + line);
         watches_.push_back(watch);
+      } else if (kind == "edges") {
+        EdgeCount entry;
+        fields >> entry.name >> entry.net;
+        if (entry.net.empty()) fail("bad edges line in " + path + ": " + line);
+        edge_counts_.push_back(entry);
       } else {
         fail("unknown line in " + path + ": " + line);
       }
@@ -132,6 +143,7 @@ class Counter {
   double period_ns_ = 0;
   std::vector<Role> roles_;
   std::vector<Watch> watches_;
+  std::vector<EdgeCount> edge_counts_;
 
   std::string partial_;
   bool in_body_ = false;
@@ -152,6 +164,10 @@ class Counter {
   std::vector<uint32_t> toggles_[PHASES];
   std::vector<uint32_t> rises_[PHASES];
   std::vector<int64_t> high_[PHASES];
+  std::vector<uint8_t> edge_counted_;
+  std::unordered_map<int, std::vector<int>> edge_entries_;
+  std::vector<std::vector<uint32_t>> run_rises_;  // [phase run][edge count entry]
+  std::vector<std::vector<int64_t>> run_last_;    // cycle of the last rise, -1 for none
 
   std::vector<std::pair<int, uint8_t>> pending_;
   uint32_t step_ = 1;
@@ -332,6 +348,19 @@ class Counter {
       }
       watch.edges.assign(PHASES, std::vector<uint64_t>(size_t(1) << watch.pins.size(), 0));
     }
+    edge_counted_.assign(slots, 0);
+    for (size_t index = 0; index < edge_counts_.size(); index++) {
+      auto& entry = edge_counts_[index];
+      auto found = by_name_.find(entry.net);
+      if (found == by_name_.end()) {
+        std::printf("power: clock net %s of %s is not in the trace\n", entry.net.c_str(), entry.name.c_str());
+        missing++;
+        continue;
+      }
+      entry.slot = found->second;
+      edge_counted_[entry.slot] = 1;
+      edge_entries_[entry.slot].push_back(int(index));
+    }
     if (missing) fail(std::to_string(missing) + " named nets are missing from the trace");
     std::printf("power: %zu nets in %s on %d trace slots\n", names_.size(), scope_.c_str(), slots);
     std::fflush(stdout);
@@ -413,6 +442,8 @@ class Counter {
         if (phase_ != NO_PHASE) duration_[phase_] += now_ - phase_start_;
         phase_start_ = now_;
         runs_.push_back({cycle_, phase});
+        run_rises_.emplace_back(edge_counts_.size(), 0);
+        run_last_.emplace_back(edge_counts_.size(), -1);
         phase_ = phase;
       }
       cycles_[phase]++;
@@ -437,6 +468,12 @@ class Counter {
         toggles_[phase_][slot]++;
         if (level) rises_[phase_][slot]++;
         if (value_[slot]) high_[phase_][slot] += now_ - last_[slot];
+        if (level && edge_counted_[slot]) {
+          for (int index : edge_entries_[slot]) {
+            run_rises_.back()[size_t(index)]++;
+            run_last_.back()[size_t(index)] = int64_t(cycle_) - 1;
+          }
+        }
       }
       last_[slot] = now_;
       value_[slot] = level;
@@ -535,6 +572,15 @@ class Counter {
           }
         }
       }
+    }
+    file << "# edges name net, then the net's rises in each phase run in the order above\n";
+    file << "# last name, then the cycle of the net's last rise in each phase run, -1 for none\n";
+    for (size_t index = 0; index < edge_counts_.size(); index++) {
+      file << "edges " << edge_counts_[index].name << ' ' << edge_counts_[index].net;
+      for (const auto& rises : run_rises_) file << ' ' << rises[index];
+      file << "\nlast " << edge_counts_[index].name;
+      for (const auto& last : run_last_) file << ' ' << last[index];
+      file << '\n';
     }
     file << "# net name, then toggles rises high_ns for each phase in the order above\n";
     for (const auto& name : names_) {
