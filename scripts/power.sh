@@ -97,7 +97,7 @@ done
 
 # Find the phase registers and the memory ports to watch
 python3 scripts/power_report.py prepare "$netlist" --cache "$simulator/netlist.pickle" --watch "$work/watch.txt" \
-  || fail "the phase registers could not be found"
+  --liberty "${libraries[@]}" || fail "the phase registers could not be found"
 
 # Simulate and count
 echo "power: simulating run $run"

@@ -14,6 +14,7 @@ PHASES = ["reset", "idle", "configuration", "capture", "fill", "accumulation"]
 AVERAGED = ["idle", "configuration", "capture", "fill", "accumulation"]
 SCOPE = "gilia_acq_tb.dut"
 CLOCK_GATE = "sg13g2_slgcp_1"
+SPARE_PREFIX = "spare_"
 
 # Phase registers of the netlist, by role
 # Flattening keeps the register instance names, so the script looks their Q nets up.
@@ -306,8 +307,14 @@ def prepare(arguments):
             lines.append(f"watch {name}:{port} " + " ".join(pins[pin] for pin in wanted))
     if macros == 0:
         fail("no SRAM macro in the netlist")
+
+    # Clock nets whose rises are counted in every phase run
+    gates, flops = clock_entries(netlist, liberty_sequential(arguments.liberty) - {CLOCK_GATE})
+    for name, net in gates + flops:
+        lines.append(f"edges {name} {net}")
     pathlib.Path(arguments.watch).write_text("\n".join(lines) + "\n")
-    note(f"{len(PHASE_REGISTERS)} phase registers and {macros} macros written to {arguments.watch}")
+    note(f"{len(PHASE_REGISTERS)} phase registers, {macros} macros, {len(gates)} clock gates and "
+         f"{len(flops)} spare flops written to {arguments.watch}")
 
 
 def liberty_sequential(paths):
@@ -333,6 +340,8 @@ class Counts:
         self.cycles = {}
         self.duration = {}
         self.runs = []
+        self.edges = {}
+        self.last = {}
         self.watch = collections.defaultdict(lambda: collections.defaultdict(dict))
         names = []
         rows = []
@@ -352,8 +361,18 @@ class Counts:
                 elif line.startswith("watch "):
                     _, name, phase, state, edges = line.split()
                     self.watch[name][phase][int(state)] = int(edges)
+                elif line.startswith("edges "):
+                    fields = line.split()
+                    self.edges[fields[1]] = (fields[2], [int(value) for value in fields[3:]])
+                elif line.startswith("last "):
+                    fields = line.split()
+                    self.last[fields[1]] = [int(value) for value in fields[2:]]
         if list(self.cycles) != PHASES:
             fail(f"{path} does not list the phases {PHASES}")
+        for name, (_, rises) in self.edges.items():
+            if len(rises) != len(self.runs) or len(self.last.get(name, [])) != len(self.runs):
+                fail(f"{path} does not give {name} an edge count and a last edge for each of its "
+                     f"{len(self.runs)} phase runs")
         values = np.array(rows, dtype=float).reshape(len(names), len(PHASES), 3)
         if values.shape[0] == 0:
             fail(f"{path} holds no net")
@@ -438,6 +457,24 @@ def write_saif(arguments):
             written.append(f"{evaluation}{variant}")
     (folder / "evaluations.txt").write_text("\n".join(written) + "\n")
     note(f"SAIF for {', '.join(written)} in {folder}")
+
+
+# Clock checks on the simulated netlist
+
+def clock_entries(netlist, sequential):
+    """Clock gates with their gated clock nets, spare flops with their clock pin nets"""
+    gates = []
+    flops = []
+    for name, (master, pins) in sorted(netlist.instances.items()):
+        if master == CLOCK_GATE:
+            if "GCLK" not in pins:
+                fail(f"clock gate {name} has no gated clock net")
+            gates.append((name, pins["GCLK"]))
+        elif name.startswith(SPARE_PREFIX) and master in sequential:
+            if "CLK" not in pins:
+                fail(f"spare flop {name} has no clock connection")
+            flops.append((name, pins["CLK"]))
+    return gates, flops
 
 
 # Power of every instance from the STA
@@ -1106,6 +1143,7 @@ def main():
     command.add_argument("netlist")
     command.add_argument("--cache", required=True)
     command.add_argument("--watch", required=True)
+    command.add_argument("--liberty", nargs="+", required=True)
     command.add_argument("--period", type=float, default=10.0)
     command.set_defaults(function=prepare)
 
