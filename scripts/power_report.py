@@ -97,11 +97,12 @@ UNIT_PREFIXES = [
     ("u_config_chain.", "chain stages"),
     ("u_report_chain.", "chain stages"),
     ("u_reset.", "other"),
+    ("spare_", "spare cells"),
 ]
 UNITS = [
     "snapshot buffer", "carrier wipe-off", "matched filter: delay line", "matched filter: code register",
     "matched filter: adder trees", "matched filter: control and tags", "FFT", "magnitude and accumulator",
-    "detector and report queue", "packet decoder and sequencer", "chain stages", "other",
+    "detector and report queue", "packet decoder and sequencer", "chain stages", "spare cells", "other",
 ]
 CLASSES = ["clock network", "register clock", "register internal", "combinational", "SRAM macros", "leakage"]
 
@@ -1007,11 +1008,65 @@ def breakdown(arguments):
     out("share of cycles in which the gated clock pulsed")
     out("-" * 92)
     out(f"{'gate':62}{'sinks':>6}{'clocked mW':>11}" + "".join(f"{column[:6]:>8}" for column in columns))
+    spare_gates = [gate for gate in gates if gate[1].startswith(SPARE_PREFIX)]
     for clocked, name, sinks, shares in gates:
+        if name.startswith(SPARE_PREFIX):
+            continue
         label = name.removesuffix(".u_cell")
         out(f"{label:62}{sinks:>6}{clocked * 1e3:>11.3f}"
             + "".join(f"{shares[column] * 100:>7.1f}%" for column in columns))
+
+    # Fold the spare modules' gates into one row, with their largest share
+    if spare_gates:
+        label = f"spare_*_gate ({len(spare_gates)} gates, largest share)"
+        out(f"{label:62}{sum(gate[2] for gate in spare_gates):>6}{sum(gate[0] for gate in spare_gates) * 1e3:>11.3f}"
+            + "".join(f"{max(gate[3][column] for gate in spare_gates) * 100:>7.1f}%" for column in columns))
     out()
+
+    # Spare cells
+    spare_rows = collections.OrderedDict((label, {"instances": 0, "power": dict.fromkeys(columns, 0.0),
+                                                  "leakage": dict.fromkeys(columns, 0.0)})
+                                         for label in ["flops", "clock gates", "tie cells", "logic gates",
+                                                       "clock cells on spare nets"])
+    for name, unit in design.unit.items():
+        if unit != "spare cells":
+            continue
+        master = netlist.instances[name][0]
+        if not name.startswith(SPARE_PREFIX):
+            label = "clock cells on spare nets"
+        elif design.kind[name] == "register":
+            label = "flops"
+        elif design.kind[name] == "gate":
+            label = "clock gates"
+        elif master.startswith("sg13g2_tie"):
+            label = "tie cells"
+        else:
+            label = "logic gates"
+        spare_rows[label]["instances"] += 1
+        for column in columns:
+            values = results[column].power[name]
+            spare_rows[label]["power"][column] += sum(values)
+            spare_rows[label]["leakage"][column] += values[2]
+    spare_instances = sum(row["instances"] for row in spare_rows.values())
+    spare_summary = {column: {"instances": spare_instances,
+                              "total_mw": sum(row["power"][column] for row in spare_rows.values()) * 1e3,
+                              "leakage_mw": sum(row["leakage"][column] for row in spare_rows.values()) * 1e3}
+                     for column in columns}
+    if spare_instances:
+        title = "Spare cells by kind, the instances of the unit spare cells (uW)"
+        out(title)
+        out("-" * len(title))
+        out(f"{'':34}" + "".join(f"{column:>{width}}" for column in columns))
+        for label, row in spare_rows.items():
+            out(f"{label + ' (' + str(row['instances']) + ')':34}"
+                + "".join(f"{row['power'][column] * 1e6:>{width}.3f}" for column in columns))
+        out(f"{'total':34}" + "".join(f"{spare_summary[column]['total_mw'] * 1e3:>{width}.3f}" for column in columns))
+        out(f"{'of which leakage':34}"
+            + "".join(f"{spare_summary[column]['leakage_mw'] * 1e3:>{width}.3f}" for column in columns))
+        out()
+    else:
+        out("Spare cells: none in this netlist.")
+        out()
 
     # Memory clock energy
     rows = macro_check(design, counts, libraries, columns)
@@ -1052,6 +1107,7 @@ def breakdown(arguments):
                         "open": {column: shares[column] for column in columns}}
                        for clocked, name, sinks, shares in gates]
     result["rules"] = {rule: {"instances": number, "mw": power * 1e3} for rule, (number, power) in rule_sums.items()}
+    result["spares"] = spare_summary
     folder = pathlib.Path(arguments.out)
     (folder / "power.txt").write_text("\n".join(report) + "\n")
     (folder / "power.json").write_text(json.dumps(result, indent=1) + "\n")
@@ -1088,6 +1144,10 @@ def summary(arguments):
             power = evaluations.get(phase, {}).get("total_mw")
             shown = f"{power:>12.3f}" if power is not None else f"{'':>12}"
             lines.append(f"  {phase:16}{result['cycles'][phase]:>10}{shown}")
+        spares = result.get("spares", {}).get("run")
+        if spares and spares["instances"]:
+            lines.append(f"  spare cells: {spares['instances']} instances, {spares['total_mw'] * 1e3:.3f} uW, "
+                         f"of which leakage {spares['leakage_mw'] * 1e3:.3f} uW")
         lines.append("")
 
     lines.append("Average over a real pass")
