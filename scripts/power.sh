@@ -10,12 +10,13 @@ fail() {
 root="$(cd "$(dirname "${BASH_SOURCE[0]}")/.." && pwd)"
 cd "$root" || fail "cannot enter $root"
 corner=typ_1p20V_25C
-usage="usage: scripts/power.sh build NETLIST OUT | run RUN NETLIST SPEF ODB OUT"
+usage="usage: scripts/power.sh build NETLIST OUT | run RUN NETLIST SPEF ODB OUT | clocks RUN NETLIST OUT"
 
 command="${1:-}"
 case "$command" in
   build) [ $# -eq 3 ] || fail "$usage"; netlist=$2; out=$3 ;;
   run) [ $# -eq 6 ] || fail "$usage"; run=$2; netlist=$3; spef=$4; database=$5; out=$6 ;;
+  clocks) [ $# -eq 4 ] || fail "$usage"; run=$2; netlist=$3; out=$4 ;;
   *) fail "$usage" ;;
 esac
 
@@ -79,11 +80,16 @@ if [ "$command" = build ]; then
   exit 0
 fi
 
-[ -f "$spef" ] || fail "SPEF $spef not found"
-[ -f "$database" ] || fail "database $database not found"
+# A clock check alone keeps its files apart from the measured run's
+if [ "$command" = run ]; then
+  [ -f "$spef" ] || fail "SPEF $spef not found"
+  [ -f "$database" ] || fail "database $database not found"
+  work="$out/$run"
+else
+  work="$out/clocks_$run"
+fi
 [ -x "$simulator/obj/power_bench" ] || fail "no simulator in $simulator, run the build first"
 sha256sum <"$netlist" | cmp -s - "$simulator/netlist.sha256" || fail "the simulator in $simulator was built from another netlist"
-work="$out/$run"
 rm -rf "$work"
 mkdir -p "$work"
 
@@ -111,6 +117,22 @@ grep -q "^BENCH PASS" "$work/simulation.log" || fail "the bench did not pass run
 [ -s "$work/counts.txt" ] || fail "no counts from run $run"
 step_done "simulation"
 
+# Check the gated clocks and the spare flops' clocks
+# A failed check still lets a measured run go on to its report, which shows the clocked flops'
+# power, and the run fails at its end.
+required=()
+[ "$command" = clocks ] && required=(--require-spares)
+python3 scripts/power_report.py clocks "$netlist" "$work/counts.txt" --run "$run" --cache "$simulator/netlist.pickle" \
+  --liberty "${libraries[@]}" --out "$work/clocks.json" "${required[@]}"
+clock_status=$?
+[ -s "$work/clocks.json" ] || fail "the clocks of run $run could not be checked"
+step_done "clock check"
+if [ "$command" = clocks ]; then
+  [ "$clock_status" -eq 0 ] || fail "the clock check failed on run $run of $netlist"
+  echo "POWER CLOCKS PASS: $run"
+  exit 0
+fi
+
 # Activity files, per phase and for the run
 python3 scripts/power_report.py saif "$netlist" "$work/counts.txt" --cache "$simulator/netlist.pickle" \
   --liberty "${libraries[@]}" --out "$work/saif" || fail "SAIF files not written"
@@ -127,6 +149,7 @@ step_done "STA"
 
 # Tables
 python3 scripts/power_report.py report "$netlist" "$work/counts.txt" --run "$run" --cache "$simulator/netlist.pickle" \
-  --liberty "${libraries[@]}" --sta "$work/sta" --out "$work" || fail "no report for $run"
+  --liberty "${libraries[@]}" --sta "$work/sta" --clocks "$work/clocks.json" --out "$work" || fail "no report for $run"
 step_done "report"
+[ "$clock_status" -eq 0 ] || fail "the clock check failed on run $run, see its lines above"
 echo "POWER DONE: $run"

@@ -15,6 +15,8 @@ AVERAGED = ["idle", "configuration", "capture", "fill", "accumulation"]
 SCOPE = "gilia_acq_tb.dut"
 CLOCK_GATE = "sg13g2_slgcp_1"
 SPARE_PREFIX = "spare_"
+IDLE_RUN = "idle"
+IDLE_SETTLE_CYCLES = 16
 
 # Phase registers of the netlist, by role
 # Flattening keeps the register instance names, so the script looks their Q nets up.
@@ -478,6 +480,97 @@ def clock_entries(netlist, sequential):
     return gates, flops
 
 
+def clock_check(netlist, counts, run, sequential, require_spares=False):
+    """Gated clocks in the idle run's idle stretch, and clock edges at every spare flop"""
+    gates, flops = clock_entries(netlist, sequential)
+    for name, net in gates + flops:
+        if name not in counts.edges or counts.edges[name][0] != net:
+            fail(f"no edge counts for {name} on net {net}")
+    total = sum(counts.cycles.values())
+    lengths = [following - first for (first, _), (following, _) in zip(counts.runs, counts.runs[1:] + [(total, "")])]
+    result = {"run": run, "gates": None, "spares": None, "failures": []}
+
+    # Gated groups take no clock in the idle stretch
+    # The stretch is the longest idle phase run, checked from its 16th cycle on. The decoder writes
+    # the last configuration word into its entry registers in the stretch's first cycle, and the
+    # classifier also calls idle the few cycles after reset and after a closing start, so pulses
+    # there are listed only.
+    if run == IDLE_RUN:
+        if not gates:
+            fail("no clock gate in the netlist")
+        idle_runs = [index for index, (_, phase) in enumerate(counts.runs) if phase == "idle"]
+        if not idle_runs:
+            fail(f"run {run} has no idle cycles to check")
+        stretch = max(idle_runs, key=lambda index: lengths[index])
+        first = counts.runs[stretch][0]
+        checked_from = first + IDLE_SETTLE_CYCLES
+        if lengths[stretch] <= IDLE_SETTLE_CYCLES:
+            fail(f"the idle stretch of run {run} is only {lengths[stretch]} cycles long")
+        pulsed = []
+        settling = []
+        for name, _ in gates:
+            rises = counts.edges[name][1][stretch]
+            if rises:
+                last = counts.last[name][stretch]
+                (pulsed if last >= checked_from else settling).append([name, rises, last])
+        elsewhere = [[name, sum(counts.edges[name][1][index] for index in idle_runs if index != stretch)]
+                     for name, _ in gates]
+        elsewhere = [entry for entry in elsewhere if entry[1]]
+        result["gates"] = {"gates": len(gates), "stretch_first_cycle": first, "stretch_cycles": lengths[stretch],
+                           "checked_from_cycle": checked_from, "pulsed": pulsed, "settling": settling,
+                           "pulsed_in_short_idle_runs": elsewhere}
+        note(f"idle check: {len(gates)} clock gates, {len(pulsed)} pulsed in the idle stretch from cycle {checked_from} "
+             f"to {first + lengths[stretch] - 1}")
+        for name, rises, last in pulsed[:10]:
+            note(f"  gate {name} pulsed {rises} times, last in cycle {last}")
+        for name, rises, last in settling:
+            note(f"idle check: gate {name} pulsed {rises} times in the stretch's first {IDLE_SETTLE_CYCLES} cycles, "
+                 f"last in cycle {last} (listed, not checked)")
+        if elsewhere:
+            others = sum(lengths[index] for index in idle_runs) - lengths[stretch]
+            note(f"idle check: {len(elsewhere)} clock gates pulsed in the other {others} idle cycles, "
+                 f"at most {max(rises for _, rises in elsewhere)} times each (listed, not checked)")
+        if pulsed:
+            result["failures"].append(f"{len(pulsed)} clock gates pulsed in the idle stretch of run {run}, "
+                                      f"{pulsed[0][0]} first")
+
+    # Spare flops take no edge in any phase, because scan_en stays low in every run
+    if not flops:
+        if require_spares:
+            fail("no spare flop in the netlist, so no spare clock can be checked")
+        note("spare check: no spare flop in the netlist, so no spare clock was checked")
+        return result
+    clocked = []
+    for name, net in flops:
+        position = counts.index.get(net)
+        if position is None:
+            fail(f"clock net {net} of spare flop {name} has no count in the trace")
+        rises = sum(counts.edges[name][1])
+        toggles = int(counts.toggles[position].sum())
+        if rises or toggles:
+            clocked.append([name, net, rises, toggles])
+    result["spares"] = {"flops": len(flops), "cycles": total, "clocked": clocked}
+    note(f"spare check: {len(flops)} spare flops, {len(clocked)} took clock edges in the {total} cycles of run {run}")
+    for name, net, rises, toggles in clocked[:10]:
+        note(f"  spare flop {name} took {rises} rising edges ({toggles} edges) on clock net {net}")
+    if clocked:
+        result["failures"].append(f"{len(clocked)} spare flops took clock edges in run {run}, {clocked[0][0]} first")
+    return result
+
+
+def check_clocks(arguments):
+    netlist = load_netlist(arguments.netlist, arguments.cache)
+    counts = Counts(arguments.counts)
+    sequential = liberty_sequential(arguments.liberty) - {CLOCK_GATE}
+    result = clock_check(netlist, counts, arguments.run, sequential, arguments.require_spares)
+    pathlib.Path(arguments.out).write_text(json.dumps(result, indent=1) + "\n")
+    if result["failures"]:
+        for failure in result["failures"]:
+            print(f"POWER FAIL: {failure}", flush=True)
+        sys.exit(1)
+    note(f"clock check of run {arguments.run} passed")
+
+
 # Power of every instance from the STA
 
 class Evaluation:
@@ -854,6 +947,10 @@ def breakdown(arguments):
         if f"{name}_clock" not in evaluations:
             fail(f"no register clock evaluation for {name}")
 
+    clock_result = json.loads(pathlib.Path(arguments.clocks).read_text())
+    if clock_result.get("run") != arguments.run:
+        fail(f"{arguments.clocks} holds the clock check of another run")
+
     note("assigning units")
     design = Design(netlist, directions, sequential, clock_nets)
     results = {name: Evaluation(sta / f"{name}.tsv") for name in evaluations}
@@ -1023,6 +1120,36 @@ def breakdown(arguments):
             + "".join(f"{max(gate[3][column] for gate in spare_gates) * 100:>7.1f}%" for column in columns))
     out()
 
+    # Clock checks
+    out("Clock checks on the simulated netlist")
+    out("-------------------------------------")
+    if clock_result["gates"] is None:
+        out(f"Gated clocks in the idle stretch: not checked, because this is not run {IDLE_RUN}.")
+    else:
+        entry = clock_result["gates"]
+        out(f"Gated clocks in the idle stretch (cycles {entry['checked_from_cycle']} to "
+            f"{entry['stretch_first_cycle'] + entry['stretch_cycles'] - 1}): {len(entry['pulsed'])} of "
+            f"{entry['gates']} clock gates pulsed.")
+        for name, rises, last in entry["pulsed"]:
+            out(f"  {name} pulsed {rises} times, last in cycle {last}")
+        for name, rises, last in entry["settling"]:
+            out(f"In the stretch's first {IDLE_SETTLE_CYCLES} cycles {name} pulsed {rises} times, last in cycle {last} "
+                f"(listed, not checked).")
+        if entry["pulsed_in_short_idle_runs"]:
+            most = max(rises for _, rises in entry["pulsed_in_short_idle_runs"])
+            out(f"In the shorter idle phase runs {len(entry['pulsed_in_short_idle_runs'])} clock gates pulsed, "
+                f"at most {most} times each (listed, not checked).")
+    if clock_result["spares"] is None:
+        out("Spare flop clocks: not checked, because the netlist holds no spare flop.")
+    else:
+        entry = clock_result["spares"]
+        out(f"Spare flop clocks over the whole run ({entry['cycles']} cycles): {len(entry['clocked'])} of "
+            f"{entry['flops']} spare flops took clock edges.")
+        for name, net, rises, toggles in entry["clocked"]:
+            out(f"  {name}: {rises} rising edges ({toggles} edges) on clock net {net}")
+    out("Result: " + ("FAIL, " + "; ".join(clock_result["failures"]) if clock_result["failures"] else "pass"))
+    out()
+
     # Spare cells
     spare_rows = collections.OrderedDict((label, {"instances": 0, "power": dict.fromkeys(columns, 0.0),
                                                   "leakage": dict.fromkeys(columns, 0.0)})
@@ -1107,6 +1234,7 @@ def breakdown(arguments):
                         "open": {column: shares[column] for column in columns}}
                        for clocked, name, sinks, shares in gates]
     result["rules"] = {rule: {"instances": number, "mw": power * 1e3} for rule, (number, power) in rule_sums.items()}
+    result["clocks"] = clock_result
     result["spares"] = spare_summary
     folder = pathlib.Path(arguments.out)
     (folder / "power.txt").write_text("\n".join(report) + "\n")
@@ -1127,6 +1255,7 @@ def summary(arguments):
     lines = ["Gilia-ACQ power summary, typical corner", ""]
     results = {}
     status = 0
+    clock_failures = []
     for run in arguments.runs:
         path = folder / run / "power.json"
         if not path.exists():
@@ -1148,6 +1277,23 @@ def summary(arguments):
         if spares and spares["instances"]:
             lines.append(f"  spare cells: {spares['instances']} instances, {spares['total_mw'] * 1e3:.3f} uW, "
                          f"of which leakage {spares['leakage_mw'] * 1e3:.3f} uW")
+        clocks = result.get("clocks")
+        if clocks is None:
+            lines.append("  clock check: no result in power.json")
+            clock_failures.append(run)
+        else:
+            gates = clocks["gates"]
+            if gates is not None:
+                lines.append(f"  idle stretch: {len(gates['pulsed'])} of {gates['gates']} clock gates pulsed in cycles "
+                             f"{gates['checked_from_cycle']} to {gates['stretch_first_cycle'] + gates['stretch_cycles'] - 1}")
+            flops = clocks["spares"]
+            if flops is None:
+                lines.append("  spare flops: none in the netlist, not checked")
+            else:
+                lines.append(f"  spare flops: {len(flops['clocked'])} of {flops['flops']} took clock edges")
+            if clocks["failures"]:
+                lines.append("  clock check FAIL: " + "; ".join(clocks["failures"]))
+                clock_failures.append(run)
         lines.append("")
 
     lines.append("Average over a real pass")
@@ -1192,7 +1338,9 @@ def summary(arguments):
         print("POWER FAIL: the real-pass average cannot be given")
     if status:
         print("POWER FAIL: runs without a result: " + " ".join(run for run in arguments.runs if run not in results))
-    sys.exit(1 if status or average_status else 0)
+    if clock_failures:
+        print("POWER FAIL: runs whose clock check failed: " + " ".join(clock_failures))
+    sys.exit(1 if status or average_status or clock_failures else 0)
 
 
 def main():
@@ -1215,6 +1363,16 @@ def main():
     command.add_argument("--out", required=True)
     command.set_defaults(function=write_saif)
 
+    command = commands.add_parser("clocks", help="check the gated and spare clocks of one run")
+    command.add_argument("netlist")
+    command.add_argument("counts")
+    command.add_argument("--run", required=True)
+    command.add_argument("--cache", required=True)
+    command.add_argument("--liberty", nargs="+", required=True)
+    command.add_argument("--out", required=True)
+    command.add_argument("--require-spares", action="store_true")
+    command.set_defaults(function=check_clocks)
+
     command = commands.add_parser("report", help="break the power of one run down")
     command.add_argument("netlist")
     command.add_argument("counts")
@@ -1222,6 +1380,7 @@ def main():
     command.add_argument("--cache", required=True)
     command.add_argument("--liberty", nargs="+", required=True)
     command.add_argument("--sta", required=True)
+    command.add_argument("--clocks", required=True)
     command.add_argument("--out", required=True)
     command.set_defaults(function=breakdown)
 

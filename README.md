@@ -124,7 +124,7 @@ which is the project's sign-off and is not part of this repository.
 | `make checks`, `make check-faults` | The own checks, and each of them on its bad input |
 | `make check-spares` | Distance from every control register and every standard cell to the nearest whole spare module, whether each module is whole, and whether the final database's spares kept the cells, places and orientations of the placed database; `make check-spares-placed` runs the first two on the placed database |
 | `make spare-map` | Writes the list of spare cells from the final database to `views/gilia_acq_spares.csv` |
-| `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit, phase and clock gate, with the real-pass average; `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
+| `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit (the spare modules in a unit of their own), phase and clock gate, with the real-pass average. Every run fails if a spare flop takes a clock edge, and `idle` also fails if a clock gate pulses in its long idle stretch after the first 16 cycles. `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
 | `make check-power-counter` | The power script's activity counter on a hand-made trace, and on a wrong expectation, which must fail |
 | `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants (line gate, code write, snapshot enable); `PROOFS_SLOW=1` also runs the slow bad input of one of them |
 | `python3 tests/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` with the reference model |
