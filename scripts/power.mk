@@ -7,7 +7,7 @@ POWER_ODB ?= $(BUILD)/final.odb
 POWER_OUT ?= build/power
 POWER_SIMULATOR := $(POWER_OUT)/simulator/obj/power_bench
 
-.PHONY: power check-power-counter
+.PHONY: power check-power-counter check-power-spares
 
 # Rebuild the simulator when the netlist, the bench or the models change
 # The stamp holds the checksums of its inputs and is rewritten only when they differ.
@@ -43,3 +43,7 @@ check-power-counter:
 	fi
 	@grep -E "^counter: (expected|     got)|^COUNTER FAIL" $(POWER_OUT)/faults/power_counter.log
 	@echo "counter: the wrong toggle count was caught"
+
+# Check the spare flops' clocks on the netlist, then on a copy with one spare flop on an ungated leaf
+check-power-spares: $(POWER_SIMULATOR)
+	scripts/power_spares_check.sh $(POWER_NETLIST) $(POWER_OUT)

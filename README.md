@@ -126,6 +126,7 @@ which is the project's sign-off and is not part of this repository.
 | `make spare-map` | Writes the list of spare cells from the final database to `views/gilia_acq_spares.csv` |
 | `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit (the spare modules in a unit of their own), phase and clock gate, with the real-pass average. Every run fails if a spare flop takes a clock edge, and `idle` also fails if a clock gate pulses in its long idle stretch after the first 16 cycles. `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
 | `make check-power-counter` | The power script's activity counter on a hand-made trace, and on a wrong expectation, which must fail |
+| `make check-power-spares` | The clock check of run `idle` on the final netlist, then on a copy with one spare flop moved onto an ungated clock leaf and one control gate held open, which must fail and name both; it fails on a netlist without spares and takes up to two simulator builds (about 4 minutes each) |
 | `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants (line gate, code write, snapshot enable); `PROOFS_SLOW=1` also runs the slow bad input of one of them |
 | `python3 tests/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` with the reference model |
 | `bash scripts/xprop_check.sh` | Four-state reset check in Icarus |
