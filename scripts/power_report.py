@@ -118,6 +118,10 @@ def note(message):
     print(f"power: {message}", flush=True)
 
 
+def plural(count, word):
+    return f"{count} {word}" if count == 1 else f"{count} {word}s"
+
+
 # Netlist
 
 TOKEN = re.compile(r"\\(\S+)|([A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?)|(\d+'[bhdo][0-9a-fA-FxXzZ_]+)|([().,;{}:\[\]])|(\d+)")
@@ -522,16 +526,16 @@ def clock_check(netlist, counts, run, sequential, require_spares=False):
         note(f"idle check: {len(gates)} clock gates, {len(pulsed)} pulsed in the idle stretch from cycle {checked_from} "
              f"to {first + lengths[stretch] - 1}")
         for name, rises, last in pulsed[:10]:
-            note(f"  gate {name} pulsed {rises} times, last in cycle {last}")
+            note(f"  gate {name} pulsed {plural(rises, 'time')}, last in cycle {last}")
         for name, rises, last in settling:
-            note(f"idle check: gate {name} pulsed {rises} times in the stretch's first {IDLE_SETTLE_CYCLES} cycles, "
+            note(f"idle check: gate {name} pulsed {plural(rises, 'time')} in the stretch's first {IDLE_SETTLE_CYCLES} cycles, "
                  f"last in cycle {last} (listed, not checked)")
         if elsewhere:
             others = sum(lengths[index] for index in idle_runs) - lengths[stretch]
             note(f"idle check: {len(elsewhere)} clock gates pulsed in the other {others} idle cycles, "
                  f"at most {max(rises for _, rises in elsewhere)} times each (listed, not checked)")
         if pulsed:
-            result["failures"].append(f"{len(pulsed)} clock gates pulsed in the idle stretch of run {run}, "
+            result["failures"].append(f"{plural(len(pulsed), 'clock gate')} pulsed in the idle stretch of run {run}, "
                                       f"{pulsed[0][0]} first")
 
     # Spare flops take no edge in any phase, because scan_en stays low in every run
@@ -554,7 +558,7 @@ def clock_check(netlist, counts, run, sequential, require_spares=False):
     for name, net, rises, toggles in clocked[:10]:
         note(f"  spare flop {name} took {rises} rising edges ({toggles} edges) on clock net {net}")
     if clocked:
-        result["failures"].append(f"{len(clocked)} spare flops took clock edges in run {run}, {clocked[0][0]} first")
+        result["failures"].append(f"{plural(len(clocked), 'spare flop')} took clock edges in run {run}, {clocked[0][0]} first")
     return result
 
 
@@ -1131,9 +1135,9 @@ def breakdown(arguments):
             f"{entry['stretch_first_cycle'] + entry['stretch_cycles'] - 1}): {len(entry['pulsed'])} of "
             f"{entry['gates']} clock gates pulsed.")
         for name, rises, last in entry["pulsed"]:
-            out(f"  {name} pulsed {rises} times, last in cycle {last}")
+            out(f"  {name} pulsed {plural(rises, 'time')}, last in cycle {last}")
         for name, rises, last in entry["settling"]:
-            out(f"In the stretch's first {IDLE_SETTLE_CYCLES} cycles {name} pulsed {rises} times, last in cycle {last} "
+            out(f"In the stretch's first {IDLE_SETTLE_CYCLES} cycles {name} pulsed {plural(rises, 'time')}, last in cycle {last} "
                 f"(listed, not checked).")
         if entry["pulsed_in_short_idle_runs"]:
             most = max(rises for _, rises in entry["pulsed_in_short_idle_runs"])
