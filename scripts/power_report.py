@@ -840,7 +840,10 @@ class Design:
 
     def clock_sink_units(self, name):
         _, sinks = self.clock_fanout(name)
-        return {self.unit[sink] for sink in sinks if sink in self.unit and self.kind[sink] != "cell"}
+        units = {self.unit[sink] for sink in sinks if sink in self.unit and self.kind[sink] != "cell"}
+
+        # Leave out a spare gate on a unit's leaf, which would make the leaf shared
+        return units - {"spare cells"} if len(units) > 1 else units
 
 
 # Memory clock energy by the enable states at each edge
