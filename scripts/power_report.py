@@ -1161,13 +1161,13 @@ def breakdown(arguments):
     spare_rows = collections.OrderedDict((label, {"instances": 0, "power": dict.fromkeys(columns, 0.0),
                                                   "leakage": dict.fromkeys(columns, 0.0)})
                                          for label in ["flops", "clock gates", "tie cells", "logic gates",
-                                                       "clock cells on spare nets"])
+                                                       "clock cells serving only spares", "data cells of spare flops"])
     for name, unit in design.unit.items():
         if unit != "spare cells":
             continue
         master = netlist.instances[name][0]
         if not name.startswith(SPARE_PREFIX):
-            label = "clock cells on spare nets"
+            label = "clock cells serving only spares" if name in design.clock_cells else "data cells of spare flops"
         elif design.kind[name] == "register":
             label = "flops"
         elif design.kind[name] == "gate":
@@ -1190,12 +1190,12 @@ def breakdown(arguments):
         title = "Spare cells by kind, the instances of the unit spare cells (uW)"
         out(title)
         out("-" * len(title))
-        out(f"{'':34}" + "".join(f"{column:>{width}}" for column in columns))
+        out(f"{'':40}" + "".join(f"{column:>{width}}" for column in columns))
         for label, row in spare_rows.items():
-            out(f"{label + ' (' + str(row['instances']) + ')':34}"
+            out(f"{label + ' (' + str(row['instances']) + ')':40}"
                 + "".join(f"{row['power'][column] * 1e6:>{width}.3f}" for column in columns))
-        out(f"{'total':34}" + "".join(f"{spare_summary[column]['total_mw'] * 1e3:>{width}.3f}" for column in columns))
-        out(f"{'of which leakage':34}"
+        out(f"{'total':40}" + "".join(f"{spare_summary[column]['total_mw'] * 1e3:>{width}.3f}" for column in columns))
+        out(f"{'of which leakage':40}"
             + "".join(f"{spare_summary[column]['leakage_mw'] * 1e3:>{width}.3f}" for column in columns))
         out()
     else:
