@@ -412,7 +412,7 @@ These findings came from a review of release 1.1 (release-3) and its records.
      - Spares get a unit of their own, and every power run counts the clock
        edges at each spare flop's clock pin and fails on any.
      - ``make check-power-spares``, failing on a copy with a spare flop on an
-       ungated leaf; ``make power`` on trial-3
+       ungated leaf; ``make power`` on trial-3 (run power-3)
    * - E4
      - An RTL assertion shown to fire once cannot close survivors 11 and 109,
        since the command's mutant runs leave the assertions out, and nothing

@@ -300,3 +300,14 @@ A later RTL change needs a reason from a report, a review or a failing test.
        0.275 ns over the mean (0.239 ns)
      - n/a
      - :doc:`skew-probe-1`
+   * - power-3
+     - ``make power`` with spare cells and clock checks on trial-3's final
+       netlist
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 79.50 mW workload, 32.07 mW real pass (typical), spare cells
+       0.71 mW; no spare flop clocked, idle stretch closed
+     - n/a
+     - :doc:`power-3`
