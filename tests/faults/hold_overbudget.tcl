@@ -18,6 +18,7 @@ set master [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
 # Collect the loads to delay
 set loads {}
 foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} continue
   set is_macro [[$inst getMaster] isBlock]
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]
