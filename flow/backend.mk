@@ -110,3 +110,25 @@ $(VIEWS)/$(TOP)_%.lib: $(STAMPS)/9_timing_model_%
 
 $(VIEWS)/$(TOP)_%_early.lib: $(VIEWS)/$(TOP)_%.lib
 	@test -f $@ || { echo "$@ is missing, remove $< to write both views again"; exit 1; }
+
+# Metal-only ECO of the released database, from eco/NAME/connections.txt
+# make metal-eco ECO=NAME [ECO_DB=path] writes build/gilia_acq/eco/NAME/.
+ECO_DB ?= $(BUILD)/final.odb
+ECO_DIR := $(BUILD)/eco/$(ECO)
+.PHONY: metal-eco metal-eco-synth
+
+metal-eco:
+	@test -n "$(ECO)" -a -f eco/$(ECO)/connections.txt || { echo "name an ECO with eco/NAME/connections.txt: make metal-eco ECO=NAME"; exit 1; }
+	$(call run,metal_eco_$(ECO),$(BACKEND_ENV) ECO=$(ECO) ECO_DB=$(ECO_DB) openroad -no_init -exit flow/metal_eco.tcl)
+
+# Synthesis of the ECO's patched RTL, in a copy of the sources with its own build folder
+# Sign-off's equivalence check takes its netlist as the synthesised design.
+metal-eco-synth:
+	@test -n "$(ECO)" -a -f eco/$(ECO)/rtl.patch || { echo "name an ECO with eco/NAME/rtl.patch: make metal-eco-synth ECO=NAME"; exit 1; }
+	rm -rf $(ECO_DIR)/synth
+	mkdir -p $(ECO_DIR)/synth/flow $(LOGS)
+	cp -r design.json rtl $(ECO_DIR)/synth/
+	cp flow/setup.tcl flow/synth.tcl $(ECO_DIR)/synth/flow/
+	patch -d $(ECO_DIR)/synth -p1 < eco/$(ECO)/rtl.patch
+	cd $(ECO_DIR)/synth && yosys -c flow/synth.tcl 2>&1 | tee $(CURDIR)/$(LOGS)/metal_eco_synth_$(ECO).log
+	@echo "Netlist: $(ECO_DIR)/synth/build/$(TOP)/1_synth.v"
