@@ -222,6 +222,18 @@ write_verilog -include_pwr_gnd $eco_dir/final_lvs.v
 note "Written: $eco_dir/final.odb, final.def, final.v, final_lvs.v"
 end_step write
 
+# Stream the GDS
+set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
+foreach name $macro_names {
+  lappend gds_files $sram_dir/gds/$name.gds
+}
+if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $eco_dir/final.def $eco_dir/final.gds --top $top \
+  --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
+  utl::error FLW 47 "the GDS was not written: $message"
+}
+note [lindex [split [string trim $message] \n] end]
+end_step stream_gds
+
 # Compare every cell with the input database
 if {[catch {exec scripts/same_cells.tcl $eco_db $eco_dir/final.odb >$report_dir/metal_eco_cells.txt 2>@1}]} {
   utl::error FLW 120 "cells differ from the input, see $report_dir/metal_eco_cells.txt:\n[read_text $report_dir/metal_eco_cells.txt]"
@@ -267,18 +279,6 @@ if {[llength $open]} {
 }
 note "Open nets: none ($open_report)"
 end_step open_nets
-
-# Stream the GDS
-set gds_files [list $cell_dir/gds/sg13g2_stdcell.gds]
-foreach name $macro_names {
-  lappend gds_files $sram_dir/gds/$name.gds
-}
-if {[catch {exec $::env(PYTHON_EXE) flow/stream_gds.py $eco_dir/final.def $eco_dir/final.gds --top $top \
-  --map $kit_dir/libs.tech/klayout/tech/sg13g2.map --lef $tech_lef $cell_lef {*}$macro_lefs --gds {*}$gds_files 2>@1} message]} {
-  utl::error FLW 47 "the GDS was not written: $message"
-}
-note [lindex [split [string trim $message] \n] end]
-end_step stream_gds
 
 # Tabulate the step times
 set handle [open $report_dir/metal_eco_times.txt w]
