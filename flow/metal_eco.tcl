@@ -168,7 +168,7 @@ dict for {name net} $touched {
   } elseif {$drivers == 0 && $loads > 0} {
     lappend faults "$name has $loads loads and no driver"
   }
-  note [format "Net %-32s %d driver, %d loads" $name $drivers $loads]
+  note [format "Net %-32s drivers %d, loads %d" $name $drivers $loads]
 }
 if {[llength $faults]} {
   utl::error FLW 116 "the connections leave bad nets:\n[join $faults \n]"
