@@ -88,6 +88,24 @@ foreach line [split [read_text $connections] \n] {
 }
 note "Edits: [expr {[llength $edits] / 3}] pins"
 
+# Find the clock net with the most loads, antenna diodes aside
+proc largest_clock_fanout {} {
+  set largest {{} 0}
+  foreach net [clock_network_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $::antenna_cell} {
+        incr loads
+      }
+    }
+    if {$loads > [lindex $largest 1]} {
+      set largest [list [$net getName] $loads]
+    }
+  }
+  return $largest
+}
+note [format "Largest clock-net fanout before the edits: %d loads on %s" {*}[lreverse [largest_clock_fanout]]]
+
 # Record the cells
 # The stage makes no cell, so every instance must come out with the same master, origin and
 # orientation, which scripts/same_cells.tcl checks on the written database.
@@ -246,6 +264,7 @@ extract_corner_spefs $eco_dir/final
 note "After the ECO, extracted:"
 report_corner_slack
 report_clock_insertion
+note [format "Largest clock-net fanout after the edits: %d loads on %s" {*}[lreverse [largest_clock_fanout]]]
 end_step extract_and_time
 
 # Find open nets in the extracted network
