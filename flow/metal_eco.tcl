@@ -32,6 +32,9 @@ read_views
 read_db $eco_db
 set ::clock_tree_built 1
 read_constraints $func_sdc
+if {[file exists eco/$eco/func.sdc]} {
+  read_constraints eco/$eco/func.sdc
+}
 set_wire_parasitics
 set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
@@ -111,6 +114,20 @@ note [format "Largest clock-net fanout before the edits: %d loads on %s" {*}[lre
 # orientation, which scripts/same_cells.tcl checks on the written database.
 set instance_count [llength [$block getInsts]]
 note "Instances: $instance_count"
+
+# Take the non-default rule off the routed nets
+# The incremental detailed route reworks wires of the clock_spine rule near the edits, and on
+# trial-3's detail-route database it left two clock branches over the antenna ratio, which
+# jumpers did not mend. Without the rule the routed wires stay as they are. The release's own
+# ECO stage takes the rule off too, so its final database has none left.
+set rule_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr rule_nets
+  }
+}
+note "Non-default rule taken off $rule_nets nets"
 
 # Start the incremental route ahead of the edits
 set_route_adjustments
@@ -208,6 +225,19 @@ dict for {name net} $touched {
 }
 note "Nets touched: [dict size $touched], wires destroyed: $destroyed, nets left without pins and removed: [llength $removed] $removed"
 
+# List the nets of an antenna report that break the rule
+proc antenna_nets {report} {
+  set nets {}
+  set net {}
+  foreach line [split [read_text $report] \n] {
+    regexp {^Net: (\S+)} $line -> net
+    if {[string match *VIOLATED* $line] && $net ni $nets} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+
 # Route the touched nets
 route_globally -end_incremental -congestion_report_file $report_dir/metal_eco_congestion.rpt -verbose
 end_step end_incremental
@@ -217,7 +247,7 @@ set violations [count_route_violations $drc]
 note "Router violations: $violations"
 end_step detailed_route
 set antennas [check_antennas -report_file $report_dir/metal_eco_antennas.txt]
-note "Antenna violations: $antennas nets"
+note "Antenna violations: $antennas nets [antenna_nets $report_dir/metal_eco_antennas.txt]"
 end_step check_antennas
 
 # Stop on a routing or antenna violation
@@ -293,10 +323,26 @@ foreach line [split [read_text $open_report] \n] {
     }
   }
 }
+set open [lsort -unique $open]
+
+# Compare them with the input database's, in a session of its own
+# The check reads short nets whose connection is a router patch as open, since extraction
+# drops the patches, and trial-3's routed database had 180 such nets before any edit. Only a
+# net that the input did not have open stops the stage.
+set new_open {}
 if {[llength $open]} {
-  utl::error FLW 122 "open nets after routing: [join [lsort -unique $open] {, }]"
+  set input_report $report_dir/metal_eco_input_open_nets.txt
+  if {[catch {exec env OPEN_NETS_DB=$eco_db OPEN_NETS_OUT=$input_report \
+      openroad -no_init -exit flow/open_nets.tcl >$report_dir/metal_eco_input_open_nets.log 2>@1} message]} {
+    utl::error FLW 123 "the open net check of $eco_db failed: $message"
+  }
+  set input_open [split [string trim [read_text $input_report]] \n]
+  set new_open [lmap name $open {expr {$name in $input_open ? [continue] : $name}}]
 }
-note "Open nets: none ($open_report)"
+note "Open nets: [llength $open], of which [expr {[llength $open] - [llength $new_open]}] were open in the input ($open_report)"
+if {[llength $new_open]} {
+  utl::error FLW 122 "nets open after routing that the input had closed: [join $new_open {, }]"
+}
 end_step open_nets
 
 # Tabulate the step times

@@ -30,9 +30,10 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
 
+# The probe's own file takes the case analysis off the spare gate that it rewires
 [[mode]]
 name = "func"
-sdc = ["constraints/gilia_acq_func.sdc"]
+sdc = ["constraints/gilia_acq_func.sdc", "eco/probe-1/func.sdc"]
 
 [[mode]]
 name = "shift"
