@@ -87,9 +87,9 @@ foreach line [split [read_text $connections] \n] {
   if {!($verb eq "cut" && [llength $words] == 2) && !($verb eq "connect" && [llength $words] == 3)} {
     utl::error FLW 114 "$connections:$line_number: expected 'cut PIN' or 'connect PIN NET', read '[string trim $line]'"
   }
-  lappend edits $line_number {*}$words
+  lappend edits $line_number $verb [lindex $words 1] [lindex $words 2]
 }
-note "Edits: [expr {[llength $edits] / 3}] pins"
+note "Edits: [expr {[llength $edits] / 4}] pins"
 
 # Find the clock net with the most loads, antenna diodes aside
 proc largest_clock_fanout {} {
