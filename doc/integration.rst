@@ -273,3 +273,94 @@ show them twice. The accumulator SRAM's layout alone is clean.
 Run your chip DRC on the GDS, which contains the SRAM layouts. For LVS at the
 top, use ``gilia_acq_lvs.v`` with the kit's SRAM and cell netlists, or treat the
 block as a black box against its LEF pins.
+
+Fixing in metal
+---------------
+
+From release 1.2 the layout carries about 70 spare-cell modules, so that a
+fault found after the base layers are made can be fixed by changing metal and
+via layers alone. Every register of the detector, report queue, packet decoder
+and pass sequencer has a whole module within 100 um, and
+``build/gilia_acq/reports/4_1_spares.txt`` of the build lists the module
+centres. The cells of module NN are named ``spare_NN_<name>``:
+
+======================  =============  ==============================================================
+Name                    Cell           Connection in the release
+======================  =============  ==============================================================
+``flop_0``              ``sdfrbpq_1``  on a scan chain, ``D`` tied low, ``RESET_B`` high
+``gate``                ``slgcp_1``    ``CLK`` on the tree, ``GATE`` tied low, ``SCE`` on ``scan_en``
+``hi``                  ``tiehi``      net ``spare_NN_high``
+``lo_0`` to ``lo_3``    ``tielo``      nets ``spare_NN_low_0`` to ``spare_NN_low_3``
+``mux``                 ``mux2_1``     inputs tied low, output open
+``xor``                 ``xor2_1``     inputs tied low, output open
+``nand_0``, ``nand_1``  ``nand2_1``    inputs tied low, outputs open
+``nor_0``, ``nor_1``    ``nor2_1``     inputs tied low, outputs open
+``aoi``                 ``a21oi_1``    inputs tied low, output open
+``oai``                 ``o21ai_1``    inputs tied low, output open
+``inv_0``, ``inv_1``    ``inv_1``      inputs tied low, outputs open
+``inv_2``               ``inv_4``      input tied low, output open
+``buf_0``               ``buf_1``      input tied low, output open
+``buf_1``               ``buf_4``      input tied low, output open
+======================  =============  ==============================================================
+
+The register's clock comes through the module's own gate (net
+``spare_NN_clock``), so a fix that needs a register only moves ties: take the
+gate's ``GATE`` from its tie to the enable, or to ``spare_NN_high``, and the
+register's ``D`` to its next state. The register keeps its place on the scan
+chain, so its ``Q`` is already on a net, to which you add the loads.
+
+A fix goes through these steps, each a make target or a file of its own in
+``eco/NAME/``:
+
+#. Write the change as a patch to the RTL, ``eco/NAME/rtl.patch``, with paths
+   that start ``a/rtl/`` and ``b/rtl/``. The patch is not applied to
+   ``rtl/``.
+#. Synthesise the patched RTL with ``make metal-eco-synth ECO=NAME``. It
+   copies the sources, applies the patch and runs the project's synthesis in
+   ``build/gilia_acq/eco/NAME/synth/``. Its ``build/gilia_acq/1_synth.v`` is
+   the reference netlist for the equivalence check.
+#. Map the new logic onto spare cells near the registers that it touches and
+   write the edits in ``eco/NAME/connections.txt``, one a line:
+   ``connect PIN NET`` moves a pin onto a net, and ``cut PIN`` leaves it open.
+   A pin is written ``INSTANCE/PIN`` as in ``final.v``. A net is named as in
+   ``final.v``, by a new name (the net is made), or by a pin whose net is
+   meant. To put a gate into an existing net, move the old driver's output
+   onto a new net and connect the spare's output to the old one.
+#. Run ``make metal-eco ECO=NAME``, with ``ECO_DB=path`` for a database other
+   than ``build/gilia_acq/final.odb``. The stage also reads
+   ``eco/NAME/func.sdc`` if there is one (step 5). The stage starts the incremental global
+   route, makes the edits, destroys the wires of every touched net, ends the
+   incremental route and runs the detailed router. Fill stays as it is.
+#. Sign off with a configuration of the ECO's own (``signoff/eco_probe_1.toml``
+   is the pattern), whose ``[frozen]`` start is the released database and
+   keeps ``base_layers``, ``placement``, ``pins`` and ``outline``, and whose
+   ``files.synth`` is the netlist of step 2. The project's functional SDC
+   holds every spare gate's enable at 1, so a fix that drives an enable needs
+   an SDC of its own, listed after the project's, that takes the case
+   analysis off that pin (``eco/probe-1/func.sdc``). Run the configuration with
+   ``--only frozen,equiv,slack,clocks,electrical,routing,drc,lvs``.
+#. Measure the clock with ``scripts/clock_report.tcl`` on the ECO's database
+   and slow-corner SPEF.
+
+The stage writes, in ``build/gilia_acq/eco/NAME/``:
+
+==================================  ==============================================
+File                                Content
+==================================  ==============================================
+``final.odb``, ``final.def``        the rewired database
+``final.v``                         netlist without fill cells or supplies
+``final_lvs.v``                     netlist with supplies and fill cells
+``final_slow.spef`` and so on       the flow's extraction at each corner
+``final.gds``                       layout
+``reports/metal_eco.txt``           each edit, each touched net and each step's time
+==================================  ==============================================
+
+The stage takes the non-default rule off the routed clock spine before it
+routes, because the incremental detailed route otherwise reworks spine wires
+near the edits and can leave them over the antenna ratio. It never repairs an
+antenna with a diode, which would be a new cell. The stage stops with an error
+on a net that the edits leave with two drivers or with loads and no driver, on
+a router or antenna violation, on a cell that differs from the input database
+in master, origin or orientation (``scripts/same_cells.tcl``), or on a net
+that the extracted layout leaves open. A net that breaks the antenna rule needs
+a shorter path, such as a spare nearer its driver.

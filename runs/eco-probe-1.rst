@@ -1,0 +1,124 @@
+eco-probe-1: a functional change in metal alone on trial-3
+==========================================================
+
+Probe-1 changes the function of trial-3, the release 1.2 candidate with spare
+cells, by rewiring spare cells in the metal and via layers only. The change is
+of the kind a fix after silicon would be: bit [25] of the PASS_END report,
+zero until now, tells whether an error reached the report queue during the
+pass. The probe is not released, and its patch is not applied to ``rtl/``.
+
+The change
+----------
+
+``eco/probe-1/rtl.patch`` adds to ``report_queue`` a register
+``error_in_pass`` behind a clock gate of its own. The gate opens on
+``pass_start`` or ``error_event``, and the register loads the inverse of
+``pass_start``, so it clears at the pass start and sets on the first error
+after it. While the detector offers PASS_END (``pass_end_written``), the queue
+writes the register into bit [25], where the detector sends a zero.
+``make metal-eco-synth ECO=probe-1`` synthesised the patched RTL to 46,204
+cells with 7,977 flops, against trial-3's 46,207 cells and 7,976 flops.
+
+In the netlist the change is one register with its gate, a NOR and an
+inverter for the enable, an inverter for the next state, and a select in front
+of the net ``u_detector.word[25]``, which the NAND ``_39299_`` drives to bit
+[25] of the 16 queue slots. The select needs ``pass_end_written``, which a
+NAND of ``u_detector.end_step[1:0]`` gives inverted. Two modules near the
+signals take the cells:
+
+==================  ===================  ================================  ===============================
+Function            Spare cell           Inputs                            Near
+==================  ===================  ================================  ===============================
+enable, inverted    ``spare_13_nor_0``   ``error_event``, pass start       buffered ``pass_start`` (15 um)
+enable              ``spare_13_inv_0``   the NOR                           ``error_event`` driver (115 um)
+clock gate          ``spare_13_gate``    the enable
+next state          ``spare_13_inv_1``   pass start
+flag register       ``spare_13_flop_0``  the next state
+PASS_END, inverted  ``spare_11_nand_0``  ``end_step[0]``, ``end_step[1]``  ``end_step`` registers (90 um)
+select              ``spare_11_mux``     flag, old bit [25]                ``_39299_`` (35 um)
+==================  ===================  ================================  ===============================
+
+The pass start is taken after the placement buffer ``place14638``, whose net
+runs past module 13. ``eco/probe-1/connections.txt`` holds the 17 edits, and
+``eco/probe-1/func.sdc`` takes the project SDC's case analysis off
+``spare_13_gate/GATE``, so that sign-off times the new enable.
+
+Commands
+--------
+
+Trial-3's ``final.odb`` (written 20:31 UTC) and its slow-corner SPEF were
+copied to ``build/gilia_acq/``, and then::
+
+    make metal-eco-synth ECO=probe-1
+    make metal-eco ECO=probe-1
+    signoff run signoff/eco_probe_1.toml --only drc -j 2 --out build/signoff/eco_probe_1_drc
+    signoff run signoff/eco_probe_1.toml --only frozen,equiv,slack,clocks,electrical,routing,lvs -j 3 --out build/signoff/eco_probe_1
+    sh scripts/clock_report.tcl build/gilia_acq/final.odb build/gilia_acq/final_slow.spef
+    sh scripts/clock_report.tcl build/gilia_acq/eco/probe-1/final.odb build/gilia_acq/eco/probe-1/final_slow.spef
+    sh tests/faults/move_cell.tcl build/gilia_acq/eco/probe-1/final.odb build/gilia_acq/eco/probe-1/moved.odb spare_13_flop_0 4
+    sh scripts/same_cells.tcl build/gilia_acq/final.odb build/gilia_acq/eco/probe-1/moved.odb
+    signoff run signoff/eco_probe_1.toml --only frozen -D database=build/gilia_acq/eco/probe-1/moved.odb -j 1 --out build/signoff/eco_probe_1_moved
+
+The eight checks ran as two sign-off runs, so that the decks, which take most
+of the time, started first, and the three runs held six threads together.
+
+The stage
+---------
+
+``make metal-eco ECO=probe-1`` took 16 min 23 s on six threads:
+
+=======================================  ========
+Step                                     Time (s)
+=======================================  ========
+read database, views and constraints     24
+start the incremental global route       9
+17 edits on 16 nets (11 wires destroyed) 0
+end the incremental global route         0
+detailed route                           803
+antenna check                            12
+write database, DEF and netlists         6
+stream the GDS                           11
+same-cell check                          11
+extract and time at each corner          106
+open-net check                           1
+=======================================  ========
+
+The router left no violation and the layout no antenna violation. Every one of
+the 196,560 instances kept its master, origin and orientation (``CELLS
+PASS``), the extracted layout has no open net, and trial-3's database had no
+non-default rule left to take off. The stage's own timing, on its extraction, against trial-3's repair stage
+on its own:
+
+==============================  ==========  ==========
+Figure (ns)                     trial-3     probe-1
+==============================  ==========  ==========
+setup WNS, slow                 +0.402      +0.403
+hold WNS, slow                  +0.150      +0.150
+setup WNS, fast                 +3.808      +3.737
+hold WNS, fast                  +0.025      +0.025
+==============================  ==========  ==========
+
+A first run of the stage stopped after the antenna check with STA-0341,
+because its script was edited on disk while OpenROAD was still reading it. The
+edit (four fields for every edit line, for ``cut``) is in the committed stage,
+and the run above used it.
+
+Clock
+-----
+
+``scripts/clock_report.tcl`` on the probe's database and slow SPEF gives an
+insertion delay of 2.364 ns and a skew of 0.523 ns over 8,062 register and
+SRAM clock pins (``CLOCK PASS``, limits 2.7 and 0.6 ns), the same as the
+stage's own figures. The largest clock-net fanout, antenna diodes aside, is 8
+loads (``clock_tap_main_0_2_gates_0_out``) before and after the edits. No
+clock net was touched: the flag register was already clocked through its own
+gate.
+
+Sign-off
+--------
+
+The three sign-off runs were still running when this record was committed
+(21:13 UTC); their verdicts follow in a later commit.
+
+
+
