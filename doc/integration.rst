@@ -327,10 +327,10 @@ A fix goes through these steps, each a make target or a file of its own in
    meant. To put a gate into an existing net, move the old driver's output
    onto a new net and connect the spare's output to the old one.
 #. Run ``make metal-eco ECO=NAME``, with ``ECO_DB=path`` for a database other
-   than ``build/gilia_acq/final.odb``. The stage also reads
-   ``eco/NAME/func.sdc`` if there is one (step 5). The stage starts the incremental global
+   than ``build/gilia_acq/final.odb``. The stage starts the incremental global
    route, makes the edits, destroys the wires of every touched net, ends the
-   incremental route and runs the detailed router. Fill stays as it is.
+   incremental route and runs the detailed router. Fill stays as it is. The
+   stage also reads ``eco/NAME/func.sdc`` if there is one (step 5).
 #. Sign off with a configuration of the ECO's own (``signoff/eco_probe_1.toml``
    is the pattern), whose ``[frozen]`` start is the released database and
    keeps ``base_layers``, ``placement``, ``pins`` and ``outline``, and whose

@@ -106,13 +106,41 @@ and the run above used it.
 Clock
 -----
 
-``scripts/clock_report.tcl`` on the probe's database and slow SPEF gives an
-insertion delay of 2.364 ns and a skew of 0.523 ns over 8,062 register and
-SRAM clock pins (``CLOCK PASS``, limits 2.7 and 0.6 ns), the same as the
-stage's own figures. The largest clock-net fanout, antenna diodes aside, is 8
-loads (``clock_tap_main_0_2_gates_0_out``) before and after the edits. No
-clock net was touched: the flag register was already clocked through its own
-gate.
+``scripts/clock_report.tcl`` on each database with its slow SPEF (both
+``CLOCK PASS``, limits 2.7 and 0.6 ns):
+
+======================================  =========  =========
+Figure                                  trial-3    probe-1
+======================================  =========  =========
+insertion delay, slow (ns)              2.364      2.364
+skew over 8,062 register and SRAM pins  0.522      0.523
+register clock mean, slow (ns)          2.185      2.185
+largest clock-net fanout                8          8
+======================================  =========  =========
+
+The fanout counts loads without antenna diodes, from the stage's report, on
+``clock_tap_main_0_2_gates_0_out`` before and after the edits. No clock net was
+touched, since the flag register was already clocked through its own gate.
+
+A moved cell
+------------
+
+``tests/faults/move_cell.tcl`` wrote a copy of the probe's database with
+``spare_13_flop_0`` moved 4 sites (1.92 um) to the right. Both checks report
+it:
+
+::
+
+    cells: FAIL spare_13_flop_0 moved from (1490400, 604800) to (1492320, 604800) dbu
+    CELLS FAIL: 1 differences, first: spare_13_flop_0 moved from (1490400, 604800) to (1492320, 604800) dbu
+
+    FAIL  frozen       2 of 4 items passed, 171 s
+      fail base_layers: 2 changes: spare_13_flop_0 (sg13g2_sdfrbpq_1 gone from 1490.4 604.8 R0), spare_13_flop_0 (sg13g2_sdfrbpq_1 new at 1492.32 604.8 R0)
+      fail placement: 1 changes: spare_13_flop_0 (was 1490.4 604.8 R0, is 1492.32 604.8 R0)
+    SIGNOFF FAIL eco_probe_1 (not signed off): 0 passed; failed: frozen
+
+The frozen check's figures on that copy are cells_moved 1, cells_added,
+cells_removed and cells_resized 0, and nets_rerouted 19.
 
 Sign-off
 --------
