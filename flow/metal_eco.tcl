@@ -179,7 +179,11 @@ dict for {object flag} $held {
   $object setDoNotTouch 1
 }
 
-# Check the touched nets: one driver each, and no load left without a driver
+# Check the touched nets: one driver each, no load left without a driver, and no more loads
+# than the default_max_fanout of the kit's Liberty, antenna diodes aside
+# Probe-1's first run put two loads on a buffered pass_start that already drove eight, which
+# only sign-off's electrical check found.
+set max_fanout 8
 set faults {}
 dict for {name net} $touched {
   set drivers 0
@@ -187,7 +191,7 @@ dict for {name net} $touched {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       incr drivers
-    } elseif {[$iterm isInputSignal]} {
+    } elseif {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] getName] ne $antenna_cell} {
       incr loads
     }
   }
@@ -202,6 +206,9 @@ dict for {name net} $touched {
     lappend faults "$name has $drivers drivers"
   } elseif {$drivers == 0 && $loads > 0} {
     lappend faults "$name has $loads loads and no driver"
+  }
+  if {$loads > $max_fanout} {
+    lappend faults "$name has $loads loads, over the fanout limit of $max_fanout"
   }
   note [format "Net %-32s drivers %d, loads %d" $name $drivers $loads]
 }
