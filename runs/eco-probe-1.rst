@@ -125,7 +125,8 @@ hold WNS, fast                  +0.025      +0.025
 Sign-off
 --------
 
-On the second run's database (``build/signoff/eco_probe_1_run2``):
+On the second run's database, the run of seven checks
+(``build/signoff/eco_probe_1_run2``, 1,254 s at ``-j 3``):
 
 ::
 
@@ -134,8 +135,27 @@ On the second run's database (``build/signoff/eco_probe_1_run2``):
     PASS  frozen       4 of 4 items passed, 290 s
     PASS  equiv        6 of 6 items passed, 509 s
       note: compared only with scan_en = 0
+    PASS  routing      6 of 6 items passed, 714 s
+    PASS  clocks       10 of 10 items passed, 826 s
+    PASS  lvs          11 of 11 items passed, 1244 s
+      note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+    SIGNOFF PARTIAL eco_probe_1 (not signed off): 7 passed
 
-Routing, clocks, lvs and drc were still running when this was written.
+Sign-off's setup slack is +0.685 ns (slow corner) and its hold slack +0.049 ns
+(fast corner). The frozen check's figures:
+
+=============  =====
+Figure         Value
+=============  =====
+cells_added    0
+cells_removed  0
+cells_resized  0
+cells_moved    0
+nets_rerouted  17
+=============  =====
+
+The drc run (``build/signoff/eco_probe_1_run2_drc``, ``-j 2``) was still running
+when this was written.
 
 Clock
 -----
