@@ -91,21 +91,21 @@ The stage
 The second run of ``make metal-eco ECO=probe-1`` took 14 min 57 s on six
 threads:
 
-=======================================  ========
-Step                                     Time (s)
-=======================================  ========
-read database, views and constraints     26
-start the incremental global route       8
-17 edits on 16 nets (11 wires destroyed) 0
-end the incremental global route         0
-detailed route                           732
-antenna check                            11
-write database, DEF and netlists         7
-stream the GDS                           12
-same-cell check                          10
-extract and time at each corner          90
-open-net check                           1
-=======================================  ========
+=========================================  ========
+Step                                       Time (s)
+=========================================  ========
+read database, views and constraints       26
+start the incremental global route         8
+17 edits on 16 nets (11 wires destroyed)   0
+end the incremental global route           0
+detailed route                             732
+antenna check                              11
+write database, DEF and netlists           7
+stream the GDS                             12
+same-cell check                            10
+extract and time at each corner            90
+open-net check                             1
+=========================================  ========
 
 The router left no violation and the layout no antenna violation. Every one of
 the 196,560 instances kept its master, origin and orientation (``CELLS
