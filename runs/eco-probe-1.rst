@@ -52,7 +52,7 @@ copied to ``build/gilia_acq/``, and then::
 
     make metal-eco-synth ECO=probe-1
     make metal-eco ECO=probe-1
-    signoff run signoff/eco_probe_1.toml --only drc -j 2 --out build/signoff/eco_probe_1_run2_drc
+    signoff run signoff/eco_probe_1.toml --only drc -j 6 --out build/signoff/eco_probe_1_run2_drc6
     signoff run signoff/eco_probe_1.toml --only frozen,equiv,slack,clocks,electrical,routing,lvs -j 3 --out build/signoff/eco_probe_1_run2
     sh scripts/clock_report.tcl build/gilia_acq/final.odb build/gilia_acq/final_slow.spef
     sh scripts/clock_report.tcl build/gilia_acq/eco/probe-1/final.odb build/gilia_acq/eco/probe-1/final_slow.spef
@@ -60,8 +60,11 @@ copied to ``build/gilia_acq/``, and then::
     sh scripts/same_cells.tcl build/gilia_acq/final.odb build/gilia_acq/eco/probe-1/moved.odb
     signoff run signoff/eco_probe_1.toml --only frozen -D database=build/gilia_acq/eco/probe-1/moved.odb -j 1 --out build/signoff/eco_probe_1_run2_moved
 
-The eight checks ran as two sign-off runs, so that the decks, which take most
-of the time, started first, and the three runs held six threads together.
+The eight checks ran as two sign-off runs. The drc run was first started at
+``-j 2`` beside the others, so that the three runs held six threads together,
+but at two threads the deck's extra rules ran as one process, and that run was
+stopped after 25 minutes and started again alone at ``-j 6`` once the other
+runs had ended.
 
 First run
 ---------
@@ -154,8 +157,8 @@ cells_moved    0
 nets_rerouted  17
 =============  =====
 
-The drc run (``build/signoff/eco_probe_1_run2_drc``, ``-j 2``) was still running
-when this was written.
+The drc run (``build/signoff/eco_probe_1_run2_drc6``) was still running when
+this was written.
 
 Clock
 -----
