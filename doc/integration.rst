@@ -318,8 +318,8 @@ From release 1.2 the layout carries about 70 spare-cell modules, so that a
 fault found after the base layers are made can be fixed by changing metal and
 via layers alone. Every register of the detector, report queue, packet decoder
 and pass sequencer has a whole module within 100 um, and
-``build/gilia_acq/reports/4_1_spares.txt`` of the build lists the module
-centres. The cells of module NN are named ``spare_NN_<name>``:
+``views/gilia_acq_spares.csv`` lists every spare cell with its place and ties
+(Spare cells, above). The cells of module NN are named ``spare_NN_<name>``:
 
 ======================  =============  ==============================================================
 Name                    Cell           Connection in the release

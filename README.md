@@ -26,6 +26,15 @@ every own check passed (11 of 11). Release 1.1 cuts the workload power by
 with function, throughput, ports, pins, outline and grid unchanged. The
 pending list is empty.
 
+**Release 1.2 is not made yet.** Its candidate, run trial-3 (a fresh build
+of commit 8c68833, mended in two closing steps at 1d5da86 and f854799), adds 72
+spare-cell modules for fixes in metal alone, brings the clock skew to
+0.522 ns and plants the gate faults in sign-off. Sign-off and the own checks
+pass on it, but its real-pass average from `make power` is 32.07 mW against the
+31.9 mW that release 1.2 allows, because the tree drives the spare clock gates
+through balancing chains of their own (see [Release 1.2 candidate](#release-12-candidate)).
+Release 1.1 therefore stays the release.
+
 **Release 1.0.1** is commit fd1867f (run release-2), the layout of release 1.0
 with antenna figures on every signal pin of the abstract. Its sign-off under
 the release bars failed only `mutants` (25 of 30 caught, 26 needed), then
@@ -106,6 +115,42 @@ release 1.0.1's outline, and the repair stage upsizes the drivers of slow clock
 edges, buffers long SRAM input wires beside the pin and splits wires that the
 largest driver cannot drive (runs trial-2, probe-repair-1, release-3).
 
+## Release 1.2 candidate
+
+Release 1.2 adds spare cells, so that a fault found after the base layers are
+made can be fixed in metal and via layers alone, and closes findings F1 to F3
+of the review of release 1.1. Each of the 72 modules holds a scan register
+behind its own clock gate (enable tied low, test enable on `scan_en`), NAND,
+NOR, AND-OR-invert, OR-AND-invert, XOR, a 2:1 mux, inverters and buffers of two
+strengths, and its own ties. They are placed after global placement, denser
+where the detector, report queue, packet decoder and pass sequencer sit, and no
+later stage may move or change them (`doc/plan.rst`, Spare cells; the map is
+`views/gilia_acq_spares.csv`). Run eco-probe-1 wired a functional change into
+the spares of trial-3 in metal alone and passed its own sign-off.
+
+| Figure | Release 1.1 (release-3) | Candidate (trial-3) |
+|---|---|---|
+| Cells synthesized | 46,199 | 46,199 |
+| Standard-cell area, final database, without fill | 1,024,505 um2 | 1,050,793 um2 (1,032,504 without spares) |
+| Spares | none | 72 modules, 1,440 cells, 18,289 um2 (1.77%) |
+| Utilization, placed cells and SRAMs over the core | 62.3% | 62.8% (62.4% without spares) |
+| Control register to the nearest whole module | | worst 90.4 um, 95th percentile 74.7 um (target 100 um) |
+| Standard cell to the nearest whole module | | worst 188.1 um, 95th percentile 148.3 um (target 200 um) |
+| Clock skew, registers and SRAM pins | 0.598 ns | 0.522 ns (F1 asked at most 0.55 ns) |
+| Clock insertion | 2.328 ns | 2.364 ns |
+| Hold cells | 2.06% | 2.47% |
+| Setup / hold, end of flow | +0.554 / +0.025 ns (trial builds) | +0.402 / +0.025 ns |
+| Abutted pair hold / setup | +0.157 / +7.346 ns | +0.156 / +7.406 ns |
+| Workload power, `make power` | 78.57 mW | 79.50 mW |
+| Real-pass average, `make power` | 31.25 mW | 32.07 mW (limit 31.9 mW) |
+| Idle: clock gates pulsed in the idle stretch, spare flops clocked | 0, none | 0, none of 72 |
+
+Closed: F1 (the ECO upsizes the clock buffers above the latest registers on the
+extracted tree), F2 (assertions and planted faults, run fault-probe-1), and the
+review's E1 to E4 (runs trial-3, power-3, eco-probe-1, fault-probe-1). Open:
+the real-pass power, whose 0.58 mW on the spare gates' own tree branches is the
+next change, and F3 and E5, the release build in one pass, which waits for it.
+
 ## Building
 
 You need the tools of the machine image: Yosys (with `read_slang`), OpenROAD, OpenSTA,
@@ -127,6 +172,7 @@ which is the project's sign-off and is not part of this repository.
 | `make power` | Power of the final netlist at the typical corner on the bench runs `workload`, `capture_rate` and `idle`, by class, unit (the spare modules in a unit of their own), phase and clock gate, with the real-pass average. Every run fails if a spare flop takes a clock edge, and `idle` also fails if a clock gate pulses in its long idle stretch after the first 16 cycles. `POWER_NETLIST`, `POWER_SPEF`, `POWER_ODB` and `POWER_OUT` choose another database or folder |
 | `make check-power-counter` | The power script's activity counter on a hand-made trace, and on a wrong expectation, which must fail |
 | `make check-power-spares` | The clock check of run `idle` on the final netlist, then on a copy with one spare flop moved onto an ungated clock leaf and one control gate held open, which must fail and name both; it fails on a netlist without spares and takes up to two simulator builds (about 4 minutes each) |
+| `make metal-eco-synth ECO=NAME`, `make metal-eco ECO=NAME` | A fix in metal alone: synthesis of the RTL with `eco/NAME/rtl.patch` applied to a copy, then the stage that rewires spares on the final database from `eco/NAME/connections.txt`, routes the touched nets and checks that no cell moved, changed or was added; the probe's sign-off configuration is `signoff/eco_probe_1.toml` (integration notes, Fixing in metal) |
 | `bash tests/proofs/run_proofs.sh` | Own equivalence proofs of three mutants (line gate, code write, snapshot enable); `PROOFS_SLOW=1` also runs the slow bad input of one of them |
 | `python3 tests/gen_cases.py` | Regenerates the testbench's cases in `tests/cases/` with the reference model |
 | `bash scripts/xprop_check.sh` | Four-state reset check in Icarus |
@@ -164,8 +210,24 @@ from `build/gilia_acq/views` into `views/`, since sign-off holds them equal.
   one proof and says so.
 - Release 1.1's skew is 0.598 ns against the 0.6 ns limit, 2 ps to spare; it
   spans from accumulator SRAM 4's clock pin, 0.3 ns ahead of the register mean
-  by design, to the snapshot's latest registers. The registers alone spread
-  0.449 ns.
+  by design, to the snapshot's latest registers. The release 1.2 candidate has
+  0.522 ns (trial-3), after the ECO's late-leaf step. The tree script still
+  balances on the placement estimate, and its chain cells into large buffer
+  inputs take about 0.15 ns a cell against the 0.125 ns it assumes.
+- The spare gates cost 0.69 mW in every phase (run power-3), 0.58 mW of it in
+  the tree buffers that serve only them, which puts the candidate's real-pass
+  average 0.17 mW over its limit.
+- The spare check measures straight lines between cell centres, not routes
+  around the SRAMs, and the worst standard cell is 188.1 um from a whole module
+  against 200 um. It counts the control units' flip-flops as their registers;
+  the detector's held-value clock gate, moved by the tree stage after the
+  spares are placed, is 151.9 um from a module. The check keeps its own copy of
+  the module mix, so a change to `flow/spares.tcl` must be copied to it.
+- Release 1.1's record said that in `idle` every clock gate pulsed in 0.0% of
+  the cycles. That figure was rounded: 21 gates pulse one to three times in the
+  short idle runs after reset and after the closing start (run power-3). The
+  idle check now fails on any pulse in the long idle stretch, from its 16th
+  cycle on, and on any edge at a spare flop.
 - The `rtl` check rests 83 of 26,587 compare points (FFT differences) on
   20,000 random cycles rather than a proof, as its note in release-3 says.
 - `make power` reads 1.15% above sign-off's `power` figure on release 1.0.1's
