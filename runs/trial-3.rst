@@ -103,18 +103,18 @@ Power
 ``make power`` on the final netlist (typical corner), with the spare unit of
 the power script:
 
-==================== =========== =======
-Figure (mW)          release-3   trial-3
-==================== =========== =======
-Workload             78.571      79.495
-Clock network        9.200       10.006
-Idle                 3.433       4.268
-Capture at 6.138 Msps 3.637      4.396
-Fill                 24.274      25.098
-Accumulation         108.087     109.072
-Real-pass average    31.249      32.070
-Spare cells unit                 0.708
-==================== =========== =======
+====================== =========== =======
+Figure (mW)            release-3   trial-3
+====================== =========== =======
+Workload               78.571      79.495
+Clock network          9.200       10.006
+Idle, run idle        3.433       4.191
+Capture at 6.138 Msps  3.637       4.396
+Fill                   24.274      25.098
+Accumulation           108.087     109.072
+Real-pass average      31.249      32.070
+Spare cells unit                   0.708
+====================== =========== =======
 
 In ``idle`` no clock gate pulsed in the idle stretch and none of the 72 spare
 flops took a clock edge (run power-3). The spare unit draws about 0.69 mW in
