@@ -311,6 +311,16 @@ A later RTL change needs a reason from a report, a review or a failing test.
        0.71 mW; no spare flop clocked, idle stretch closed
      - n/a
      - :doc:`power-3`
+   * - trial-3
+     - release 1.2 candidate with spares, sign-off PASS, real-pass power
+       32.07 mW over its 31.9 mW limit
+     - +0.680
+     - 0.000
+     - +0.049 fast
+     - 0
+     - 0
+     - 1,050,793
+     - :doc:`trial-3`
    * - eco-probe-1
      - metal-only ECO on trial-3: PASS_END bit 25 from spare modules 13
        and 11, 17 edits, no cell changed; sign-off frozen, equiv, slack,

@@ -17,8 +17,40 @@ repair stopping with RSZ-3006 on a dont_touch scan pin).
 
 It is not a release. Sign-off and the own checks pass, but the real-pass
 average of ``make power`` is 32.07 mW against the 31.9 mW that release 1.2
-allows, because the 72 spare clock gates take the ungated clock (below). The
-release build was not started.
+allows, because the tree drives the 72 spare clock gates through balancing
+chains of their own (below). The release build was not started.
+
+Sign-off
+--------
+
+Sign-off ran in the working copy at commit 8a3064c, whose ``build`` is the
+clone's build folder and whose flow files equal the clone's, with trial-3's
+views copied into ``views/`` first, since ``rebuilt`` holds them equal::
+
+    signoff run signoff/gilia_acq.toml --record -j 10
+
+It took 90 minutes, 82 of them in DRC (4,915 s, the kit's extra rules as one
+process each). The whole output is in ``trial-3_signoff.txt``::
+
+    PASS  faults       6 of 6 items passed, 105 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... cell_area_um2=1.0508e+06 wire_length_um=2.8717e+06 power_mw=78.679 period_ns=10 setup_slack_ns=0.68007 hold_slack_ns=0.04901 timed_endpoints=41750 exceptions=2 excepted_endpoints=0
+    SIGNOFF PASS gilia_acq: 31 passed; not applicable: frozen, levels, record
+
+``--record`` wrote every figure to ``runs/signoff.csv`` in the same run, so
+the release run of this commit compares with trial-3's figures. Against
+release-3's record, cell area rose 2.6%, workload power 1.2% (78.68 against
+77.77 mW, within the 79.4 mW target), the exceptions from one to two (the spare
+gates' case analysis) and setup slack fell from +0.737 to +0.680 ns.
+``mutants`` drew the same mutants as mutants-5 and release-3, with the same
+survivors (11, 13, 19 and 20 in the main draw, 104 and 109 in control), and
+``faults`` caught all six planted gate faults.
+
+The own checks ran beside it (``SIGNOFF_OWN_ONLY=1 bash
+scripts/signoff_all.sh``): 11 passed, and the bad inputs stopped because the
+hold bad input tried to rewire a dont_touch spare flop (ODB-0370). Commit
+8458b24 leaves dont_touch cells out of it, and ``make check-faults`` then
+passed alone ("every check failed on its bad input").
 
 Stage times
 -----------

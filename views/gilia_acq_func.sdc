@@ -21,6 +21,13 @@ set_timing_derate -late 1.05 -net_delay
 # Keep scan_en low, because the shift mode times the scan paths
 set_case_analysis 0 [get_ports scan_en]
 
+# Open the spare clock gates for timing
+# Each spare gate's enable is tied low until a metal fix, which leaves the scan path out of
+# its register unclocked and the next scan input unconstrained in this mode. Timing the
+# spare registers as a fix would clock them keeps every endpoint constrained and lets the
+# tree balance them. The query may match nothing before the spares are placed.
+set_case_analysis 1 [get_pins spare_*_gate/GATE]
+
 # Drivers and loads (pF)
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {sample_in_* config_in_* report_in_* rst_n instance_id* scan_en scan_in*}]
@@ -29,21 +36,21 @@ set_load 0.020 [get_ports {instance_id* scan_en scan_in* scan_out* clk}]
 
 # Port budgets from the mean clock arrival at the registers
 # The budgets count from the register clock pin nearest the mean clock arrival over the
-# corners, 0.4 ps at slow, 0.9 ps at typ and 0.9 ps at fast from the mean.
+# corners, 1.0 ps at slow, 1.3 ps at typ and 0.1 ps at fast from the mean.
 
 # Chains to and from the abutting neighbours
 # The negative minimum output delay keeps hold across the abutment with 0.2 ns between instances.
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {sample_in_* config_in_* report_in_*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {sample_in_* config_in_* report_in_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min -0.2 [get_ports {sample_out_* config_out_* report_out_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {sample_out_* config_out_* report_out_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports {sample_in_* config_in_* report_in_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 3.5 [get_ports {sample_in_* config_in_* report_in_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min -0.2 [get_ports {sample_out_* config_out_* report_out_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 3.5 [get_ports {sample_out_* config_out_* report_out_*}]
 
 # Reset from the chip's reset tree
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports rst_n]
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 5.0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports rst_n]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 5.0 [get_ports rst_n]
 
 # Instance strap and scan ports
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {instance_id* scan_en scan_in*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports {instance_id* scan_en scan_in*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports scan_out*]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 3.5 [get_ports scan_out*]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports {instance_id* scan_en scan_in*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 3.5 [get_ports {instance_id* scan_en scan_in*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports scan_out*]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 3.5 [get_ports scan_out*]

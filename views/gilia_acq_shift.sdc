@@ -25,8 +25,8 @@ set_load 0.020 [get_ports {rst_n instance_id* scan_en scan_in* sample_in_* confi
 
 # Port budgets from the mean clock arrival at the registers
 # The budgets count from the register clock pin nearest the mean clock arrival over the
-# corners, 0.4 ps at slow, 0.9 ps at typ and 0.9 ps at fast from the mean.
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {rst_n instance_id* scan_en scan_in* sample_in_* config_in_* report_in_*}]
-set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 10.0 [get_ports {rst_n instance_id* scan_en scan_in* sample_in_* config_in_* report_in_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -min 0.0 [get_ports {scan_out* sample_out_* config_out_* report_out_*}]
-set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[1].u_segment.tap_q[47]_reg/CLK}] -max 10.0 [get_ports {scan_out* sample_out_* config_out_* report_out_*}]
+# corners, 1.0 ps at slow, 1.3 ps at typ and 0.0 ps at fast from the mean.
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports {rst_n instance_id* scan_en scan_in* sample_in_* config_in_* report_in_*}]
+set_input_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 10.0 [get_ports {rst_n instance_id* scan_en scan_in* sample_in_* config_in_* report_in_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -min 0.0 [get_ports {scan_out* sample_out_* config_out_* report_out_*}]
+set_output_delay -clock clk -reference_pin [get_pins {u_matched_filter.segment_array[2].u_segment.tap_i[37]_reg/CLK}] -max 10.0 [get_ports {scan_out* sample_out_* config_out_* report_out_*}]
