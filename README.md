@@ -30,10 +30,12 @@ pending list is empty.
 of commit 8c68833, mended in two closing steps at 1d5da86 and f854799), adds 72
 spare-cell modules for fixes in metal alone, brings the clock skew to
 0.522 ns and plants the gate faults in sign-off. Sign-off and the own checks
-pass on it, but its real-pass average from `make power` is 32.07 mW against the
+pass on it (SIGNOFF PASS, 31 checks, run trial-3), but its real-pass average from `make power` is 32.07 mW against the
 31.9 mW that release 1.2 allows, because the tree drives the spare clock gates
 through balancing chains of their own (see [Release 1.2 candidate](#release-12-candidate)).
-Release 1.1 therefore stays the release.
+Release 1.1 therefore stays the release. The views and the sign-off figures
+committed on main (`views/`, `runs/signoff.csv`) are trial-3's; release 1.1's
+are those of commit 740e50e.
 
 **Release 1.0.1** is commit fd1867f (run release-2), the layout of release 1.0
 with antenna figures on every signal pin of the abstract. Its sign-off under
@@ -139,9 +141,9 @@ the spares of trial-3 in metal alone and passed its own sign-off.
 | Clock skew, registers and SRAM pins | 0.598 ns | 0.522 ns (F1 asked at most 0.55 ns) |
 | Clock insertion | 2.328 ns | 2.364 ns |
 | Hold cells | 2.06% | 2.47% |
-| Setup / hold, end of flow | +0.554 / +0.025 ns (trial builds) | +0.402 / +0.025 ns |
+| Setup / hold, sign-off (slow / fast) | +0.737 / +0.055 ns | +0.680 / +0.049 ns |
 | Abutted pair hold / setup | +0.157 / +7.346 ns | +0.156 / +7.406 ns |
-| Workload power, `make power` | 78.57 mW | 79.50 mW |
+| Workload power, sign-off / `make power` | 77.77 / 78.57 mW | 78.68 / 79.50 mW (limit 79.4 mW by sign-off) |
 | Real-pass average, `make power` | 31.25 mW | 32.07 mW (limit 31.9 mW) |
 | Idle: clock gates pulsed in the idle stretch, spare flops clocked | 0, none | 0, none of 72 |
 
