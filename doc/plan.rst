@@ -628,9 +628,11 @@ lattice of 250 um squares and then wherever a cell is still out of reach. With
 the module's own extent of about 15 um from its centre, this leaves room for
 legalization within the targets: every control register has a whole module
 within 100 um and every standard cell one within 200 um, both measured on the
-final database by ``make check-spares``. The module count follows from the
-placement, about 70, which is 17,500 um2 or about 1.7% of the standard-cell
-area, inside the 1 to 2% that the plan allows.
+final database by ``make check-spares``, which counts the control units'
+flip-flops as their registers. A cell that global placement leaves over a
+macro is counted at the nearest row, where legalization puts it. The module
+count follows from the placement: 72 modules in run trial-3, 18,289 um2 or
+1.77% of the other standard cells' area, inside the 1 to 2% aimed at.
 
 No repair, resize or ECO stage may touch the spares. Every spare cell but the
 clock gate, and every net at a spare's pins, is marked ``dont_touch``. The
