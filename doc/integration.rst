@@ -368,8 +368,10 @@ a shorter path, such as a spare nearer its driver.
 Probe-1 (run eco-probe-1) went through these steps on trial-3. It adds a flag
 to PASS_END bit [25] with one spare register, its gate and five spare gates
 from two modules, in 17 edits. The stage took 15 minutes, 12 of them in the
-detailed router, and sign-off's frozen check found no cell added, removed,
-resized or moved, with 17 nets rerouted. Insertion delay (2.364 ns) and the
+detailed router. Sign-off passed frozen, equiv, slack, clocks, electrical,
+routing, lvs and drc, and the frozen check found no cell added, removed,
+resized or moved, with 17 nets rerouted. drc alone took 69 minutes at six
+threads. Insertion delay (2.364 ns) and the
 largest clock-net fanout (8) did not change, and skew went from 0.522 to
 0.523 ns. Check the fanout of every net that a fix taps: the probe's first
 run put two loads on a net that already drove eight, which the stage now

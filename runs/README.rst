@@ -302,13 +302,12 @@ A later RTL change needs a reason from a report, a review or a failing test.
      - :doc:`skew-probe-1`
    * - eco-probe-1
      - metal-only ECO on trial-3: PASS_END bit 25 from spare modules 13
-       and 11, 17 edits, no cell changed; sign-off frozen, equiv, slack,
-       clocks, electrical, routing, lvs
+       and 11, 17 edits, no cell changed
      - +0.685
      - 0.000
      - +0.049 fast
      - n/a
-     - seven checks pass (first run: electrical failed, fanout 10); drc
-       running at the time of the record
+     - frozen, equiv, slack, clocks, electrical, routing, lvs and drc pass
+       (first run: electrical failed, fanout 10)
      - n/a
      - :doc:`eco-probe-1`

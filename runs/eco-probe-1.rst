@@ -157,8 +157,17 @@ cells_moved    0
 nets_rerouted  17
 =============  =====
 
-The drc run (``build/signoff/eco_probe_1_run2_drc6``) was still running when
-this was written.
+The drc run (``build/signoff/eco_probe_1_run2_drc6``, ``-j 6``):
+
+::
+
+    PASS  drc          3 of 3 items passed, 4116 s
+      note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_1024x32_c2_bm_bist (the kit's)
+      note: density was not checked
+    SIGNOFF PARTIAL eco_probe_1 (not signed off): 1 passed
+
+So all eight checks that a metal-only fix needs pass on the probe. Density was
+not checked, as for the release.
 
 Clock
 -----
