@@ -314,7 +314,7 @@ block as a black box against its LEF pins.
 Fixing in metal
 ---------------
 
-From release 1.2 the layout carries about 70 spare-cell modules, so that a
+From release 1.2 the layout carries 72 spare-cell modules (run trial-3), so that a
 fault found after the base layers are made can be fixed by changing metal and
 via layers alone. Every register of the detector, report queue, packet decoder
 and pass sequencer has a whole module within 100 um, and
