@@ -140,7 +140,7 @@ Figure (mW)            release-3   trial-3
 ====================== =========== =======
 Workload               78.571      79.495
 Clock network          9.200       10.006
-Idle, run idle        3.433       4.191
+Idle, run idle         3.433       4.191
 Capture at 6.138 Msps  3.637       4.396
 Fill                   24.274      25.098
 Accumulation           108.087     109.072
