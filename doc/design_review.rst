@@ -181,7 +181,7 @@ Second review
        pass-end report, and an abort between the two maximum words is open.
      - medium
      - Each accepted start gives exactly one pass end. An abort is ignored when
-       idle or once the last window has reached the detector.
+       idle or when decoded after the edge that judges the last window.
      - ``config``
    * - S5
      - A serial clock spine reaches the main band about 1 ns before channel C1,

@@ -20,7 +20,8 @@ Port                   Dir  Width  Edge   Use
 ``scan_out``           out  8      south  Scan chain outputs
 ``sample_in_data``     in   8      west   I in [7:4], Q in [3:0], two's complement
 ``sample_in_valid``    in   1      west   Sample valid
-``sample_out_data``    out  8      east   ``sample_in_data`` two cycles later
+``sample_out_data``    out  8      east   ``sample_in_data`` two cycles later, while
+                                          ``sample_out_valid`` is high
 ``sample_out_valid``   out  1      east   ``sample_in_valid`` two cycles later
 ``config_in_flit``     in   16     west   Packet flit, bit 15 set only in a header
 ``config_in_valid``    in   1      west   Flit valid
@@ -35,7 +36,8 @@ Port                   Dir  Width  Edge   Use
 ``report_out_valid``   out  1      east
 =====================  ===  =====  =====  ==================================================
 
-Every chain has exactly two cycles of latency for every bit. There is no
+Every chain has exactly two cycles of latency for every bit of a valid
+transfer. While a chain's valid is low, its data pins are undefined. There is no
 backpressure on any chain. ``instance_id`` must be static while ``rst_n`` is
 high. ``scan_en`` must be low in functional operation.
 
@@ -73,9 +75,10 @@ LOAD_*           written through     refused, busy       refused, busy       ref
 START            checked, see plan   refused, busy       refused, busy       refused, busy
 START, reuse     checked, see plan   refused, busy       refused, busy       refused, busy
 ABORT            ignored             capture stops,      replay stops,       valids cleared, aborted
-                                     aborted pass end    aborted pass end    pass end; ignored once the
-                                                                             last window has reached
-                                                                             the detector
+                                     aborted pass end    aborted pass end    pass end; ignored if
+                                                                             decoded after the edge
+                                                                             that judges the last
+                                                                             window
 ===============  ==================  ==================  ==================  ==========================
 
 Other meetings:
@@ -85,9 +88,9 @@ Other meetings:
   even if the pass ends before its last flit.
 * A START whose flit reaches the pins one cycle before the pass-end word enters
   the queue, or later, sees the block idle.
-* An abort and the natural end of a pass: if the abort is decoded before the
-  last window reaches the detector, it wins and the pass ends aborted.
-  Otherwise it is ignored. Either way there is exactly one pass end.
+* An abort and the natural end of a pass: if the abort is decoded at or before
+  the edge at which the last window is judged, it wins and the pass ends
+  aborted. Otherwise it is ignored. Either way there is exactly one pass end.
 * An error and an insertion of the pending error in the same cycle: the pending
   word leaves unchanged and the new error starts a new pending word.
 * A report from upstream and an own report: the upstream word always wins, and

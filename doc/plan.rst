@@ -74,10 +74,11 @@ Chains
 
 Each chain enters at the west edge and leaves at the east edge through exactly
 two registers: a west register at the input pins and an east register at the
-output pins. Every bit of a chain therefore crosses in two cycles.
+output pins. Every bit of a valid transfer therefore crosses in two cycles.
 
-* Samples: ``sample_out_data`` and ``sample_out_valid`` repeat the inputs two
-  cycles later. ``sample_in_data[7:4]`` is I and ``[3:0]`` is Q.
+* Samples: ``sample_out_valid`` repeats ``sample_in_valid`` two cycles later,
+  and ``sample_out_data`` repeats ``sample_in_data`` with it.
+  ``sample_in_data[7:4]`` is I and ``[3:0]`` is Q.
 * Packets: every flit is forwarded unchanged, including flits addressed to this
   instance.
 * Reports: a report in the west register is always forwarded. When the west
@@ -191,6 +192,9 @@ P be the payload length of the command.
   without further errors.
 * An unknown command: command error, and the packet is skipped.
 
+A skipped packet, one for another instance or with an unknown command, runs to
+the next header, so payload flits after its last flit draw no error.
+
 Loads
 ^^^^^
 
@@ -199,8 +203,8 @@ control`_). An accepted load clears that item's loaded flag at the header and
 writes each payload flit through to its registers as it arrives. The loaded flag
 is set when the packet completes with the right length. A load that is cut short,
 too long or cut by reset leaves the flag clear, and the registers hold whatever
-was written. A refused load writes nothing, gives one busy error and skips its
-payload.
+was written. A refused load writes nothing and gives one busy error, and its
+length is checked like that of any other packet.
 
 An entry is searched when it is both loaded and enabled. The threshold is 12
 bits, and a bin crosses when its final sum is strictly greater.
@@ -220,21 +224,23 @@ report, whose cause bits name every failed condition, when:
 * the code or the threshold is not loaded, or no entry is both loaded and
   enabled (not ready);
 * reuse is requested and no complete snapshot is stored (no snapshot);
-* the report queue has fewer free words than the pass's reserve, which is three
-  plus the number of entries to be searched (queue).
+* the report queue has fewer free words, counted before that cycle's removal,
+  than the pass's reserve, which is three plus the number of entries to be
+  searched (queue).
 
 An accepted start without reuse clears the snapshot-valid flag and begins a
 capture; the flag is set when the capture completes. An accepted start with
 reuse begins the search at once. Each accepted start gives exactly one pass-end
 report.
 
-An ABORT is accepted while the instance is busy and the last window of the pass
-has not reached the detector. It stops the capture or the replay, clears every
-valid in the pipeline, and makes the detector send the end of the pass: both
-pass-maximum words, over the windows judged before the abort, and a pass-end
-word with the aborted bit set. An abort during a capture leaves no valid
-snapshot. An ABORT at any other time, including while the end of the pass is
-being sent, is ignored without a report.
+An ABORT decoded at edge d, two edges after the pins take its flit, discards
+the windows judged at d and later, and is accepted if the instance is busy and
+the last window of the pass would be judged at d or later. It stops the capture
+or the replay, clears every valid in the pipeline, and makes the detector send
+the end of the pass: both pass-maximum words, over the windows judged before d,
+and a pass-end word with the aborted bit set. An abort during a capture leaves
+no valid snapshot. An ABORT at any other time, including while the end of the
+pass is being sent, is ignored without a report.
 
 Snapshot
 --------
@@ -249,7 +255,11 @@ s_2m and of lane 1 is s_2m+1, for m = 0 to 4,091. Each lane is written into its
 own ``sram_sp_512x64``: lane sample m goes to word m div 8, bits
 [8(m mod 8)+7 : 8(m mod 8)], in the same I/Q layout as the pins. Word 511 holds
 lane samples 4,088 to 4,091 in bits [31:0], and its bits [63:32] are never
-replayed. The snapshot is valid once both lanes' last words are written.
+replayed. The snapshot is valid once both lanes' last words are written. A
+flit that the pins take at or before the edge at which they take the last
+captured sample still meets the capture. An ABORT then leaves no snapshot, and a
+refused START with reuse also names the snapshot cause. A flit taken one edge
+later meets the search.
 
 Search order and windows
 ------------------------
@@ -401,10 +411,11 @@ The queue holds 16 words. A pending-error register stands beside it. Errors
 never enter the queue, so an error storm cannot take the room that the pass
 needs. Each new error ORs its cause into the pending error. The count adds one
 for each cycle in which the decoder finds new errors, however many, and one more
-for a refused START. A load header that cuts an open packet while the instance
-is busy therefore counts one, with the length and busy causes, and a START header
-that cuts a packet and is refused counts two. When the pending error is sent, it
-is cleared, and an error in that same cycle starts a new pending error.
+for a refused START. A refused START alone counts one. A load header that cuts
+an open packet while the instance is busy therefore counts one, with the length
+and busy causes, and a START header that cuts a packet and is refused counts
+two. When the pending error is sent, it is cleared, and an error in that same
+cycle starts a new pending error.
 
 In a cycle where the report chain's west register holds no report, the east
 register takes the pending error if there is one, else the head of the queue.
@@ -428,7 +439,7 @@ of them through the reports' order and the queue's drops.
 ===================================================================  ==============
 From the edge at which the pins take                                 Edges
 ===================================================================  ==============
-a chain input, to the edge that drives it at the east pins           2
+a chain input, to the edge that drives it at the east pins           1
 a flit, to its effect (flags, registers, state, errors)              2
 a flit that raises an error, to the earliest insertion of the error  3
 a START, to the first sample that can be captured                    2
@@ -446,8 +457,9 @@ enters on the three edges after the last window is judged. A word that enters
 the queue at edge q can leave at edge q+1 at the earliest.
 
 The pipeline latency L, from the cycle after the last captured sample to the
-pass-end word at ``report_out``, less 16 x 4,092, is 26 cycles, so
-``offset_cycles`` is 4,093.6 for eight entries (workload run of the testbench).
+pass-end word at ``report_out``, counting both of those cycles, less
+16 x 4,092, is 26 cycles, so ``offset_cycles`` is 4,093.6 for eight entries
+(workload run of the testbench).
 
 Size
 ----

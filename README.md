@@ -59,7 +59,7 @@ derates. Release 1.0.1's figures are in run release-2.
 | Throughput | `offset_cycles` at most 4,100 | 4,093.6 (latency 26 cycles) | release-3 |
 | Cells | about 31,000, ceiling 62,000 | 46,199 synthesized with the SRAMs | release-3 |
 | Outline | about 1.3 tall to wide, 56% starting utilization, die at most 4,740,000 um2 | 1,896.00 x 2,464.56 um core, 1.30, 56.48%; die 4,739,561 um2, equal to release 1.0.1's | release-3 |
-| Chain latency | fixed, at most 3 cycles | 2 cycles for every bit | bench-1, release-3 (`bench`) |
+| Chain latency | fixed, at most 3 cycles | 2 cycles for every bit of a valid transfer | bench-1, release-3 (`bench`) |
 | Mirrored pins | every east pin at its west pin's offset and layer | 60 of 60 pairs on Metal3; every pin equals release 1.0.1's | release-3 |
 | Bit-exact against the model | every report | every bench run on RTL and both netlists | release-3 |
 | Clock insertion | at most 2.7 ns | 2.328 ns | release-3 |
